@@ -1,0 +1,725 @@
+====================================================================
+meiningen-QM specification
+====================================================================
+
+meiningen-QM is the queue manager of one pipe of a switch's traffic
+manager. The chip has four pipes of 32 ports of 100G, and each port has
+eight classes, so one pipe holds 256 queues. Every packet is stored once
+in the shared buffer, and the block queues 64-bit descriptors that point
+into it. It takes four descriptors a cycle from buffer admission,
+appends each unicast to the queue of its port and class, and replicates
+each multicast into the queues that its group names. The egress
+scheduler dequeues four descriptors a cycle. For each multicast packet
+the block counts the copies still queued and releases the buffer when
+the count reaches zero.
+
+The block runs at 850 MHz in ASAP7 and is built in two levels. The top
+``mqm_top`` holds admission, dispatch, the fan-out table, the dequeue
+route, the response merge, the AXI4-Lite endpoint and the clock divider.
+The slice ``mqm_slice`` is hardened once and placed eight times as
+``u_slice0`` to ``u_slice7``. Slice *s* owns ports 4\ *s* to 4\ *s*\ +3,
+which are queues 32\ *s* to 32\ *s*\ +31 of the pipe. It holds their
+queue state, their nodes, the group heads and the replica lists, in 11
+SRAM macros (88 in all).
+
+The ports, registers, cycle timing and conflict outcomes of both levels
+are given in the interface specification, which governs where the two
+documents differ.
+
+1. Design
+=========
+
+1.1 Names
+---------
+
+The names in the next table are fixed. Constraints, limits, scripts
+and reports use them.
+
+=====================  ==========================================================
+Item                   Name
+=====================  ==========================================================
+Levels                 ``mqm_top``, ``mqm_slice``
+Slice instances        ``u_slice0`` to ``u_slice3`` in the upper row and
+                       ``u_slice4`` to ``u_slice7`` in the lower row, west to east
+Clocks                 ``core_clk`` on port ``clk``, ``axi_clk`` from the divider,
+                       ``scan_clk`` on port ``clk`` in the shift mode
+Modes                  ``func``, ``shift``
+Top port prefixes      ``adm_`` west, ``eg_`` east, ``rel_`` south, ``axi_``
+                       north, ``scan_`` and ``test_mode`` for test
+Sizing parameter       ``NODES``, nodes per slice
+=====================  ==========================================================
+
+1.2 Data flow
+-------------
+
+Admission delivers four descriptors a cycle on valid/ready lanes at the
+west end of the top. A unicast goes to the slice that owns its port
+through a per-slice FIFO, one a cycle into each slice. A multicast is
+broadcast to all eight slices at once, at most one a cycle. Each slice
+looks up the group's head, reports how many replicas it accepted, and
+walks the group's replica list, appending one node a cycle to the
+target queues. The top sets the packet's fan-out count from the sum of
+the eight reports.
+
+Egress sends four dequeue requests a cycle at the east end. The top
+routes each to its slice, and the slice answers from the head of the
+queue. A merge puts up to four slice responses a cycle on any free
+response lane, and the returned tag carries the requesting lane. Each
+multicast copy returned decrements its packet's count, and a count at
+zero is released on the south edge.
+
+1.3 Size
+--------
+
+The cell counts of both levels are set by the first synthesis and
+recorded in the run table. The estimates and locked ceilings are given
+in the next table.
+
+=============  ===================================  ==============
+Level          Estimate                             Locked ceiling
+=============  ===================================  ==============
+``mqm_slice``  24,000 cells                         48,000
+``mqm_top``    18,000 to 27,000 cells of its logic  36,000
+=============  ===================================  ==============
+
+The upper estimate of the top comes from the design review. The
+fan-out table with one set and four decrements a count in every cycle
+is about 14,800 cells, and the boundary registers and FIFOs add about
+12,000.
+
+2. Units and pipeline
+=====================
+
+2.1 Slice units
+---------------
+
+The slice contains the units in the next table. The dequeue stage, the
+append stage and the free list form the critical loops.
+
+=================  ========================================================================
+Unit               Function
+=================  ========================================================================
+Node memory        eight two-port 128x64 banks behind ``mqm_node_bank``, bank =
+                   pointer[2:0], row = pointer[9:3]
+Queue state        head, tail and depth of 32 queues in flops, each queue keeping one
+                   empty tail node
+Append             one append a cycle, unicast first, replicas otherwise
+Free list          ``NODES``-bit bitmap in flops, pipelined search into a small pool of
+                   free pointers, one allocation and one free a cycle
+Dequeue            queue select with head forwarding, bank read, 8:1 read mux
+Multicast lookup   head read at a fixed latency, node reservation, count report, walk
+                   FIFO push
+Walker             replica word reads, one replica append a cycle, prefetch of the next
+                   walk's first word
+Configuration      head and replica memory access, slice registers, head memory clear
+                   after reset
+=================  ========================================================================
+
+2.2 Top units
+-------------
+
+The top contains the units in the next table.
+
+=================  ========================================================================
+Unit               Function
+=================  ========================================================================
+Admission          four input lanes, classification on bit 63, fan-out tag check
+Dispatch           eight per-slice unicast FIFOs taking up to four writes a cycle in lane
+                   order, one multicast FIFO, one broadcast a cycle
+Fan-out table      256 counts and pending bits in flops, set from the eight ``cnt_``
+                   reports, decremented by multicast responses, round-robin release
+Dequeue route      four lanes into eight per-slice request FIFOs, lane index appended to
+                   the egress tag
+Response merge     per-slice response buffers, round-robin merge onto any free lane
+Configuration      AXI4-Lite endpoint on ``axi_clk``, one ``cfg_`` request at a time to a
+                   slice, top registers
+Clock and reset    reset synchronizers, clock divider, reset distribution
+=================  ========================================================================
+
+The dequeue route and the response merge follow the arbiter that
+appends its requester's index to the transaction tag, from the uncore
+change "new tilelink arbiter types, reduced release xact trackers". A
+response then routes back to its lane without a lookup.
+
+2.3 Unicast path
+----------------
+
+A unicast must be dequeueable within five cycles of its admission
+handshake. The scheduler learns of the node from the enqueue event, so
+the figure is the event's cycle on the east port plus one. The stages
+of a unicast accepted in cycle *t* without contention are given in the
+next table.
+
+=====  ======  =================================================================
+Cycle  Level   Step
+=====  ======  =================================================================
+t      top     handshake on lane *i*, input register loaded
+t+1    top     classified, the slice's FIFO bypassed, ``uc_`` register loaded
+t+2    slice   on the ``uc_`` pins, unicast input register and ``enq_`` register
+               loaded from the pins
+t+3    slice   ``enq_valid`` on the pins, node appended at the end of the cycle
+t+3    top     ``eg_enq`` register loaded from the slice's ``enq_`` pins
+t+4    top     ``eg_enq_valid`` on the east port
+t+5    egress  a scheduler that registered the event dequeues
+=====  ======  =================================================================
+
+The figure is therefore 4 + 1 = 5 cycles. It depends on the slice
+loading its event register straight from the ``uc_`` pins. That is
+possible because unicast appends have priority over replica appends, so
+a registered unicast is always appended in the next cycle and its event
+needs no arbitration. A replica's event waits in a one-entry buffer
+while unicast events occupy the register.
+
+A dequeue accepted in the event's cycle reaches the queue select in
+*t*\ +7, four cycles after the append.
+
+2.4 Dequeue path
+----------------
+
+A dequeue must be answered within seven cycles. The stages of a request
+accepted in cycle *t* without contention are given in the next table.
+
+=====  ======  =================================================================
+Cycle  Level   Step
+=====  ======  =================================================================
+t      top     handshake on lane *i*, input register loaded
+t+1    top     routed to its slice, response buffer entry reserved, ``deq_``
+               register loaded
+t+2    slice   on the ``deq_`` pins, input register loaded
+t+3    slice   queue head selected with forwarding, empty decided, bank and row
+               captured by the node memory
+t+4    slice   node read data through the 8:1 bank mux, ``rsp_`` register loaded,
+               head updated from the next pointer
+t+5    slice   ``rsp_`` on the pins
+t+5    top     boundary register loaded from the ``rsp_`` pins
+t+6    top     merged onto a free lane, ``eg_rsp`` register loaded
+t+7    top     ``eg_rsp_valid`` on the east port
+=====  ======  =================================================================
+
+The slice answers every dequeue three cycles after it is on the
+``deq_`` pins and accepts one in every cycle. The top sends a request
+to a slice only after it has reserved an entry in that slice's response
+buffer, which makes a response credit unnecessary. An entry is
+reserved when the ``deq_`` register is loaded (end of *t*\ +1) and freed
+when the response leaves the buffer (end of *t*\ +6), and it can be
+reserved again at the end of *t*\ +7 at the earliest. To sustain one
+dequeue a cycle into one slice, its response buffer must therefore hold
+six entries.
+
+A dequeue of an empty queue is decided from the depth in cycle *t*\ +3.
+Nothing is read or freed, and the response carries ``rsp_empty``.
+
+2.5 One-cycle loops
+-------------------
+
+Two loops in the slice close in one cycle.
+
+A queue dequeued in consecutive cycles takes its next head from the
+node read of the previous dequeue. The read data arrives in the cycle
+of the second queue select, so the next pointer passes the 8:1 bank
+mux and a forwarding mux straight into the bank address and read
+enables. This is the only path that leaves a macro and enters a macro
+in one cycle. It closes because everything else on it is known early.
+The bank select of the mux and the forwarding select come from
+registered queue numbers and pointers, and the macro timing is 218 ps
+from the clock to the read data and 50 ps of address setup, or 240 ps
+and 55 ps with the 10% derate. Of the 1,141 ps left after the setup
+uncertainty, about 846 ps remain for about ten gate levels and the
+wires between banks, which is why the banks stand around the read mux.
+
+Consecutive appends to one queue reuse the tail. An append writes the
+node named by the queue's tail with the next pointer of a newly
+allocated node, and that node becomes the tail at the end of the cycle.
+The tail, depth and allocated pointer are in flops, so an append in the
+next cycle to the same queue takes the new tail with no macro on the
+path.
+
+A read never meets a write on one address. A dequeue reads the head
+only when the depth is not zero, and an append writes only the empty
+tail node, which is never the head of a non-empty queue. A freed node
+returns to the free list no earlier than the end of the cycle in which
+its read data is taken. The project's macro models give an unknown word
+for a read and a write of one address in one cycle, so the testbench
+would show a breach of this rule.
+
+2.6 Multicast lookup and walker
+-------------------------------
+
+The top broadcasts a multicast only while every slice holds a walk
+credit and no configuration hold is on. Each slice starts with eight
+credits, the depth of its walk FIFO. The stages of a lookup, counted
+from the cycle *P* in which ``mc_valid`` is on the slice's pins, are
+given in the next table.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+P      on the ``mc_`` pins, input register loaded
+P+1    head word ``group[10:3]`` captured by the head memory
+P+2    head selected by ``group[2:0]``, accept or drop decided, ``cnt_`` register
+       loaded, walk FIFO entry pushed or credit returned
+P+3    ``cnt_count`` on the pins
+=====  ========================================================================
+
+The lookup accepts a multicast only when all its replicas fit above the
+node reserve of section 2.8, and then adds the count to the reserved
+nodes. Otherwise it drops every replica in the slice, reports zero and
+counts the drop. The fan-out count therefore always equals the copies
+queued. Because every lookup takes exactly this latency, the top adds
+the eight reports in a fixed cycle after the broadcast.
+
+The walker pops {count, start, class, payload} from the walk FIFO and
+never reads the head memory. Record *r* of a list is byte ``r[2:0]`` of
+word ``r[10:3]`` of replica memory ``r[11]``, and the list of a group
+starts at record 2 x start. The walker reads words by incrementing the
+address and appends one replica a cycle to local queue {port, class}.
+It fetches the first word of the next walk while the current one
+finishes, to keep the append rate across walk boundaries. The source
+port travels in the walk FIFO entry and the node payload.
+
+2.7 Fan-out count
+-----------------
+
+A count is 8 bits, since eight slices report at most 31 replicas each
+(248). It is set from the sum of the eight registered reports, and each
+multicast copy that the merge puts on ``eg_rsp`` decrements it. Up to
+four copies of one tag can return in one cycle. A count that is zero
+after being set makes the tag ready for release, and a round-robin scan
+issues at most one release a cycle.
+
+A decrement cannot precede the set. The earliest replica is appended
+in *P*\ +4, when the first replica word arrives. A dequeue that finds it
+is selected in *P*\ +5 at the earliest and reaches the merge in
+*P*\ +8, five cycles after the reports are on the slices' pins.
+
+2.8 Free list and node reserve
+------------------------------
+
+After reset, queue *q* owns node *q* as its empty tail node and nodes
+32 to ``NODES``\ -1 are free. A slice raises ``uc_node_low`` when its
+free nodes less the nodes reserved for accepted multicasts fall below
+64. The flag reaches ``adm_node_low`` through two registers (the
+slice's output register and the top's port register), and admission
+may still send in the cycle in which it sees the flag. A unicast that
+is already past admission cannot be stopped, so the reserve of 64 nodes
+must cover every unicast that can arrive after the flag is computed.
+
+The flag is computed in cycle *c* from the count that includes every
+append up to *c*\ -1. A unicast append takes one node a cycle, and a
+multicast is accepted only if at least 64 nodes remain, so the first
+cycle with the flag high still has 63 available nodes. The unicasts
+that can still need a node are given in the next table, for a dispatch
+FIFO of *D* entries.
+
+===========================================================  ===========
+Where the unicast is                                          At most
+===========================================================  ===========
+slice's unicast input register, appended in cycle *c*         1
+top's ``uc_`` register                                        1
+the slice's dispatch FIFO                                     *D*
+top's input register                                          4
+accepted in cycles *c* to *c*\ +2, before admission reacts    12
+total                                                         *D* + 18
+===========================================================  ===========
+
+The reserve holds while *D* + 18 is at most 63, that is for a dispatch
+FIFO of up to 45 entries. The sum is an upper bound, since
+``adm_ready`` also stops admission when a FIFO lacks room for eight
+more descriptors. The depth *D* is set in the top's RTL and must be
+confirmed against this bound.
+
+A unicast that still finds no free node is dropped and counted in
+``UC_DROPS``. That happens only when admission ignores the flag.
+
+2.9 Configuration
+-----------------
+
+The AXI4-Lite endpoint runs on ``axi_clk``, which shares its rising
+edges with ``core_clk``. Every value that crosses between the two is
+held for a whole ``axi_clk`` cycle, so the transfer is synchronous and
+needs no synchronizer. The core side sends one ``cfg_`` request at a
+time to the addressed slice and waits for ``cfg_done``.
+
+A group head is 16 bits of a 128-bit word in a single-port macro
+without a write mask. A head write is therefore a read and a write, and
+it uses the head memory only in cycles without a lookup. A replica
+access waits until the slice's walk FIFO is empty and its walker is
+idle. For both kinds the top holds multicast broadcasts from the
+request until ``cfg_done``. A lookup keeps its fixed latency, and a
+walk never reads records that were rewritten after its broadcast.
+
+After every core reset each slice clears its 256 head words, and
+``cfg_ready`` stays low until that is done.
+
+3. Memories
+===========
+
+Each slice holds the macros in the next table, 11 a slice and 88 in
+all. Sizes are from the kit's LEF views.
+
+================  ==============  =========================  =====  ============
+Use               Words x bits    Macro                      Count  Size (um)
+================  ==============  =========================  =====  ============
+Nodes             128 x 64, 1R1W  ``fakeregfile_128x64``     8      8.36 x 33.6
+Group heads       256 x 128       ``fakeram_256x128``        1      16.72 x 84.0
+Replica records   256 x 64        ``fakeram_256x64``         2      16.72 x 42.0
+================  ==============  =========================  =====  ============
+
+The kit's fakeram macros have a typical timing view only. Paths that
+start or end at them carry a 10% derate, and every timing, power or
+hold figure that rests on them is an estimate. All macro pins are on
+the left edge on M4, and a macro blocks M1 to M4 only.
+
+The kit's simulation model of ``fakeregfile_128x64`` has single-port
+pins and ORs a write into the old data. The project uses its own models
+of all three macros, with the LEF's pins. A write replaces the word,
+and reads have one cycle of latency.
+
+``NODES`` sets the bitmap and the bank depth used. It is planned at
+1,024 and will be set after the trial synthesis. The requirements
+accept 768 to 1,536, but eight 128-deep banks hold at most 1,024 nodes,
+so the usable range in this kit is 768 to 1,024 and the pointer stays
+10 bits wide.
+
+4. Clocks, resets and modes
+===========================
+
+The port-level behaviour of the clocks, resets and modes is given in
+the interface specification, section 3. This section describes their
+structure.
+
+4.1 Clocks
+----------
+
+``core_clk`` enters on ``clk``. The divider is a toggle register
+(``div_open``) and a clock gate (``mqm_clock_gate``) on ``clk``, and the
+gate's output is ``axi_clk``. The gate passes the pulse at the end of
+every cycle in which ``div_open`` is high, which is every second pulse.
+Both clocks share their rising edges, and paths between them are timed
+as synchronous. The generated clock is declared on the gate's output
+pin, not on the register.
+
+``axi_phase`` is a separate ``core_clk`` register with the same next
+state as ``div_open``. It is high in exactly the cycles that end on an
+``axi_clk`` edge, and is timed as a ``core_clk`` output as well as under
+the AXI budget, so a neighbour on ``core_clk`` can sample it in every
+cycle.
+
+4.2 Resets
+----------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes
+through a two-stage synchronizer (``mqm_sync``) on the ungated ``clk``.
+Every register uses a synchronous reset, because the kit's scan flops
+have no asynchronous reset. The synchronized core reset reaches the
+units and the eight slices through registered copies, so the reset
+nets are timed as ordinary data.
+
+``axi_rst_n`` alone resets the AXI endpoint and the divider, and holds
+``div_open`` at 1. The core reset leaves both running. While the core
+is in reset, the endpoint accepts no new access, and an access that was
+accepted before the reset completes with SLVERR.
+
+4.3 Modes
+---------
+
+In the ``func`` mode ``test_mode`` and ``scan_en`` are low. In the
+``shift`` mode ``test_mode`` opens every clock gate and the divider, and
+all registers shift on ``scan_clk`` at 100 MHz.
+
+5. Floorplan
+============
+
+5.1 Slice outline
+-----------------
+
+The slice is a rectangle of 1:1.8, taller than wide, at 48%
+utilization (standard cells and macros over the core). Its pins are on
+the south edge on M5, and its supply pins on M6. It routes on M1 to M6.
+
+The first outline assumes an average cell area of 0.134 um². That is
+what the kit's standard-cell LEF gives when about one cell in seven is
+a scan flop (``SDFHx1``, 1.35 x 0.27 um, 0.365 um²) and the rest average
+0.095 um², between ``NAND2xp5`` (0.058 um²) and ``AO22x1`` (0.131 um²).
+The macro area is
+
+- node banks, 8 x 8.36 x 33.6 = 2,247 um²
+- head memory, 16.72 x 84 = 1,404 um²
+- replica memories, 2 x 16.72 x 42 = 1,404 um²
+
+which is 5,056 um² in all. With 24,000 cells (3,216 um²) the core needs
+(3,216 + 5,056) / 0.48 = 17,234 um². At 1:1.8 that is 97.8 x 176.1 um,
+and the first outline is 98 x 176 um. Macros take 29% of it and
+standard cells 19%. The outline is set again at RTL freeze from the
+first full pass, and then rounded to the placement grid.
+
+5.2 Slice placement
+-------------------
+
+The dequeue, append, queue-state and free-list logic sits near the
+pins. The eight node banks stand just north of it, as mirrored pairs
+with their pins facing the 8:1 read mux between them. The head memory
+stands on the west edge and the replica memories on the east edge,
+both in the north half with their pins facing the walker between them.
+The head memory is therefore flipped (MY) so that its left-edge pins
+face east.
+
+Each macro input needs about 50 ps of hold at every corner. Room for
+about five hold buffers an input is kept in front of the macro pins.
+
+5.3 Top outline
+---------------
+
+The top places the eight slices in two rows of four around a spine.
+The upper row is placed in R0 and the lower row in MX, so every slice's
+pins face the spine. Channels between slices are 12 um and hold no
+standard cells. The top routes on M1 to M7.
+
+The outline is derived from the slice outline, as follows.
+
+- Width: 4 x 98 + 3 x 12 = 428 um of slices and channels, plus a 6 um
+  margin at each end for the port pins, is 440 um.
+- Height: 2 x 176 + 48 = 400 um of slices and spine, plus a 6 um margin
+  at each edge, is 412 um.
+
+The spine's width is set by its wires, not its cells. The slices block
+M1 to M6, so every east-west bus runs inside the spine on M2, M4 and
+M6. Near the east end, the responses of up to six slices (67 bits
+each), the four admission lanes (65 bits each), the broadcast (62
+bits), the four dequeue lanes (13 bits each), the enqueue events and
+the configuration bus run side by side, about 900 wires. In 48 um, M4
+and M6 give 1,000 and 750 tracks, so these buses take a little over
+half of them. The top's logic, at about 2,400 to 5,100 um² for 18,000
+to 27,000 cells with its large share of flops, fills 12 to 25% of the
+spine's 20,500 um². These wire counts are estimates until the top is
+placed.
+
+The slice origins of the first outline are given in the next table. The
+floorplan script derives them from the slice's LEF size, the channel
+width and the spine height, so they follow a change of the slice
+outline.
+
+=====================  =====  ===========  ============================
+Instances              Row    Orientation  Lower-left corner x, y (um)
+=====================  =====  ===========  ============================
+``u_slice0`` to ``3``  upper  R0           6 + 110 k, 230
+``u_slice4`` to ``7``  lower  MX           6 + 110 k, 6
+=====================  =====  ===========  ============================
+
+Here *k* is the column, 0 to 3 from west to east. Admission enters at
+the spine's west end and egress at its east end. Each column's dispatch
+FIFOs, request FIFOs and response buffers sit in the spine between
+that column's two slices. The fan-out table and the configuration logic
+sit near the center. The north and south ports reach the spine on M7
+over the slices.
+
+6. Power grid and IR drop
+=========================
+
+The slice grid has M1 and M2 rails with M5 and M6 straps, and macro
+grids that join the macros' M4 pins. Its supply pins are on M6. The
+top adds M7 straps over the whole die, joined to the slices' M6 pins,
+and its power pins are the M7 straps.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. Each level gets 1.5%, which is 9.45 mV of the
+0.63 V supply at the slow corner. Each macro counts 2 mW on top of its
+Liberty power, which is 22 mW (35 mA) a slice and 176 mW (279 mA) for
+the 88 macros. The standard-cell power comes from the workload's
+activity and is not estimated here.
+
+7. Clock tree
+=============
+
+The clock enters at the west end of the spine and is buffered to the
+die center, then in a balanced tree to the eight slice clock pins and
+the top's registers. The insertion budget is given in the next table.
+
+========================================  =========  ============
+Segment                                   Nominal    With 5% late
+========================================  =========  ============
+``clk`` to a slice clock pin              270 ps     284 ps
+slice clock pin to a slice register       290 ps     305 ps
+``clk`` to any register                   560 ps     588 ps
+limit                                                595 ps
+``clk`` to an AXI register (limit)        680 ps     714 ps
+========================================  =========  ============
+
+The 560 ps total stays 7 ps inside the 595 ps limit after the 5% late
+derate. The top's registers are balanced to the slices' registers, not
+to the slice pins. The tree builder treats each slice clock pin as a
+sink that carries the slice's insertion delay, so the top's leaves also
+land near 560 ps. Without this, the top's registers would be clocked
+about 290 ps before the slices' and every slice input would miss hold.
+
+The AXI endpoint's registers sit behind the divider's gate and are
+balanced to the core registers like the rest, with the gate taking the
+place of a buffer stage. The 714 ps limit through the divider is a
+ceiling with about 120 ps of room, not a target.
+
+Skew across both levels is held to 100 ps. The sign-off command counts
+skew at the top only among the top's registers, so the project's skew
+and insertion script measures it flat across both levels.
+
+8. Clock gating and idle power
+==============================
+
+Idle standard-cell power must stay at or below 15% of full load at
+both levels, because the switch is rated for power at light load. Only
+valid and credit registers run ungated.
+
+Each slice has one clock gate near its root, opened by a registered
+input valid or by any internal activity, and gates below it for the
+free list, the queue state, the walker and the FIFOs. The top gates the
+fan-out table in 16 groups of 16 counts, each column's FIFOs and
+response buffers on their occupancy and incoming valid, and its wide
+boundary registers through gates driven by their valid bits. Every
+gate is ``mqm_clock_gate``, whose test pin is ``test_mode``.
+
+A gate near the root lengthens the tree. The slice's root gate is
+balanced against its ungated input stage within the 290 ps budget.
+
+9. Scan
+=======
+
+Each slice has four scan chains and the top has four, 36 in all, each
+with its own port pair. Chains 0 to 31 are slice *s*'s chains 0 to 3 at
+4\ *s* to 4\ *s*\ +3, and 32 to 35 are the top's.
+
+The chains are stitched by location after the first global
+placement. The kit's
+``SDFHx1`` has only an inverted output, so data inverts along a chain,
+and the scan shift simulation accounts for it. A lockup latch is placed
+wherever a chain passes between clock domains (``core_clk`` and
+``axi_clk`` at the top). No chain ends on a synchronizer's first stage.
+``scan_en`` is buffered as a tree.
+
+10. ECO readiness
+=================
+
+Two functional changes are expected after netlist freeze. Each will be
+a script on the routed base, proved equivalent to the changed RTL. The
+floorplan, macros, pins, power grid and clock tree stay fixed, and at
+most 2% of a level's instances may be added or moved. The base carries
+the hooks in the next table.
+
+===  ===================================  =================================================
+ECO  Change                               Hook in the base
+===  ===================================  =================================================
+A    source-port pruning, about 100       source port carried into the walk FIFO and the
+     gates and 10 flops                   multicast node, ``pipe_id`` at every slice,
+                                          ``spare_in[3:0]`` and ``spare_out[3:0]`` on the
+                                          slice, tied off
+B    free-node watermark and sticky       ``WATERMARK`` and ``LOW_WATER`` offsets reserved
+     low-water flag, about 60 gates and   in the slice register map, reading zero
+     11 flops
+===  ===================================  =================================================
+
+ECO A skips a replica whose global port, 32 x ``pipe_id`` + 4 x
+``slice_id`` + port, equals the packet's source port, and the top
+decrements the count for each skip as a dequeue would. The source port
+is 7 bits (0 to 127) over all four pipes, so the slice needs
+``pipe_id`` to recognise the ingress port.
+
+Each level places spare gates, about 0.5% of its cells, after global
+placement (about 120 in a slice of 24,000 cells). New flops join
+existing clock leaves and scan chains.
+
+11. Verification
+================
+
+The self-checking testbench drives ``mqm_top`` through its ports and
+compares every output with a transaction-level reference model. It
+checks every field of every response, order within each queue, exactly
+one response for each accepted dequeue, one release for each accepted
+multicast and never before its last copy's response, the enqueue events
+against the appends, the registers, and the latencies without
+contention. Directed runs cover each reset alone in mid-traffic with an
+access in the first cycle after it ends, the conflicts of the interface
+specification, section 6, and the findings of the design review. The
+AXI master finds ``axi_clk`` edges by following ``axi_phase``.
+
+The workload run measures the figures in the next table, with the load
+and idle windows that the power analysis uses.
+
+==================================  =========
+Figure                              Target
+==================================  =========
+``FIGURE in_per_cycle``             >= 3.96
+``FIGURE out_per_cycle``            >= 3.96
+``FIGURE appends_per_cycle``        >= 7.92
+``FIGURE uc_dequeueable_cycles``    <= 5
+``FIGURE deq_answer_cycles``        <= 7
+==================================  =========
+
+The sign-off command runs the testbench on the RTL and on the
+netlists, and measures coverage and mutants. It also checks
+equivalence, clock-domain crossings, timing in both modes at the slow
+and fast corners, the layout, the power grid and IR drop. The project's
+scripts cover the rest: the scan shift through every chain, a
+four-state simulation in which no control output is unknown after
+reset, flat timing across both levels, skew and insertion delay across
+both levels, the idle-to-full power ratio, utilization, and the SLVT
+share of at most 28% of cells per level.
+
+12. Departures from the architecture plan
+=========================================
+
+The interface specification records six decisions that differ from
+the architecture plan. They are given in the next table with their
+reasons.
+
+===  ===================================================  ==========================================================
+No.  Decision                                             Reason
+===  ===================================================  ==========================================================
+1    a two-bit ``pipe_id`` input at the top, routed to    Source ports are global (0 to 127). A slice can only
+     every slice beside ``slice_id``                      recognise the ingress port for ECO A with the pipe number.
+2    ``axi_phase`` driven from a ``core_clk`` register,   Timed only under the AXI budget, it meets that budget
+     high in exactly the cycles that end on an            but is not valid within one ``core_clk`` cycle, and a
+     ``axi_clk`` edge, and timed as a ``core_clk``        neighbour on ``core_clk`` could not sample it reliably.
+     output beside the AXI budget
+3    the top reserves a response buffer entry before it   A slice held by a response credit has no way to stop the
+     sends each dequeue, the slice accepts every          dequeues that keep arriving, and would lose responses.
+     dequeue, and there is no response credit             The reservation bounds the responses in flight instead.
+4    the AXI endpoint is reset by ``axi_rst_n`` only,     A core reset that also reset the endpoint would discard
+     the divider keeps running in a core reset, no new    an accepted access and leave the AXI master waiting.
+     access is accepted, and an accepted access
+     completes with SLVERR
+5    before a replica or head memory access the top       A walk queued before a rewrite would otherwise read the
+     stops broadcasts until the slice's walk FIFO and     new records and send copies to another group's ports.
+     walker are empty (replica) or no lookup is in
+     flight (head), and resumes after ``cfg_done``
+6    unicast appends have priority over replica appends   The slice can send a unicast's enqueue event from its
+     in a slice, and the unicast input needs no credit    input pins in the cycle after arrival, which meets the
+                                                          5-cycle target with registers on both sides of the slice
+                                                          boundary.
+===  ===================================================  ==========================================================
+
+13. Risks
+=========
+
+The known risks and their handling are given in the next table.
+
+=============================================  ==============================================================
+Risk                                           Handling
+=============================================  ==============================================================
+top's logic above the 18,000-cell estimate     the first synthesis sets the planned size, under the locked
+                                               ceiling of 36,000
+node reads fan in from eight banks             banks clustered around the read mux, bank select registered,
+                                               free search pipelined
+dispatch and response buses cross the spine    per-column FIFOs and buffers in the spine, registered at both
+                                               ends, spine width set by the wire count (section 5.3)
+dequeue loop and tail reuse at one cycle       state in flops, forwarding ahead of the bank address, banks
+                                               beside the read mux
+5 and 7 cycle latencies                        stage tables of sections 2.3 and 2.4, measured by the workload
+                                               run
+gating near the root                           one gate a slice, balanced against the ungated input stage
+macro timing rests on typical-only views       10% derate, figures marked as estimates
+hold at the macro pins                         about 50 ps an input at every corner, with room for buffers in
+                                               front of the pins
+a slice receives a unicast in every cycle      its walker appends no replica and its walk credits run out, so
+                                               broadcasts stop for every slice until the unicasts pause, at
+                                               the latest when the slice raises its node-low flag
+``NODES`` above 1,024                          not possible with these macros, so the range is cut to 768 to
+                                               1,024
+=============================================  ==============================================================
