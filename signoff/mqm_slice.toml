@@ -1,0 +1,83 @@
+# ---------------------------------------------------------------------
+# mqm_slice.toml
+# Sign-off configuration of the hardened slice
+# ---------------------------------------------------------------------
+
+include = "signoff/mqm_slice.limits.toml"
+design  = "designs/mqm_slice.json"
+
+[files]
+synth = "build/mqm_slice/synth.v"
+def   = "build/mqm_slice/results/6_final.def"
+gds   = "build/mqm_slice/results/6_final.gds"
+
+# =====================================================================
+# Modes
+# =====================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mqm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mqm_slice.shift.sdc"]
+
+# =====================================================================
+# Port budgets
+# =====================================================================
+
+# Both sides of every slice port are registered, and the slice keeps
+# 300 ps of the 1,141 ps left after uncertainty.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.840]
+output_ns = [0.0, 0.840]
+
+# Half the 10 ns shift cycle for the tester, and 500 ps of top wiring
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.500]
+output_ns = [0.0, 5.500]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# =====================================================================
+# Memories
+# =====================================================================
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# =====================================================================
+# Scan
+# =====================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# =====================================================================
+# Power
+# =====================================================================
+
+[power]
+workload = "test=workload"
+from_ns  = "load_from_ns"
+to_ns    = "load_to_ns"
