@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------
+# config.mk
+# Flow settings of the hardened slice
+# ---------------------------------------------------------------------
+
+export DESIGN_NAME     = mqm_slice
+export DESIGN_NICKNAME = mqm_slice
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+
+LEVEL_DIR := $(PROJECT_DIR)/flow/mqm_slice
+
+# =====================================================================
+# Sources and constraints
+# =====================================================================
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v \
+                                         $(PROJECT_DIR)/rtl/slice/*.v))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_slice.func.sdc
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+
+export SYNTH_BLACKBOXES =
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+
+# 98.28 x 176.58 um die (1:1.80), core inset by 1.08 um on each side
+export DIE_AREA  = 0 0 98.28 176.58
+export CORE_AREA = 1.08 1.08 97.20 175.50
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export IO_CONSTRAINTS    = $(LEVEL_DIR)/io.tcl
+export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# =====================================================================
+# Placement
+# =====================================================================
+
+export IO_PLACER_H   = M4
+export IO_PLACER_V   = M5
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS   = 4
