@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------------
+# mqm_top.toml
+# Sign-off configuration of the top
+# ---------------------------------------------------------------------
+
+include = "signoff/mqm_top.limits.toml"
+design  = "designs/mqm_top.json"
+
+[files]
+synth = "build/mqm_top/synth.v"
+def   = "build/mqm_top/results/6_final.def"
+gds   = "build/mqm_top/results/6_final.gds"
+
+# =====================================================================
+# Modes
+# =====================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mqm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mqm_top.shift.sdc"]
+
+# =====================================================================
+# Port budgets
+# =====================================================================
+
+# Ready and node-low go back to buffer admission, which takes them with
+# the same share of the cycle as it gives the descriptors.
+[[timing.port]]
+name      = ["adm_ready", "adm_node_low"]
+modes     = ["func"]
+output_ns = [0.0, 0.530]
+
+# The pipe number is a strap at the west edge, timed with admission
+[[timing.port]]
+name     = ["pipe_id"]
+modes    = ["func"]
+input_ns = [0.0, 0.530]
+
+# Scan ports in the functional mode, at the egress side's budget
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+# Half the 10 ns shift cycle for the tester on every port
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.000]
+output_ns = [0.0, 5.000]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# =====================================================================
+# Hardened slice and memories
+# =====================================================================
+
+[[macro]]
+name = "mqm_slice"
+lef  = "build/mqm_slice/results/mqm_slice.lef"
+gds  = "build/mqm_slice/results/6_final.gds"
+
+[macro.lib]
+slow    = "build/mqm_slice/results/mqm_slice_slow.lib"
+typical = "build/mqm_slice/results/mqm_slice_typical.lib"
+fast    = "build/mqm_slice/results/mqm_slice_fast.lib"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# =====================================================================
+# Crossings
+# =====================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each synchronized by two core_clk stages before use"
+
+[[crossing]]
+scheme = "static"
+from   = ["pipe_id"]
+reason = "strap tied by the chip, which must not change while rst_n is high"
+
+# =====================================================================
+# Scan
+# =====================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# =====================================================================
+# Power
+# =====================================================================
+
+[power]
+workload = "test=workload"
+from_ns  = "load_from_ns"
+to_ns    = "load_to_ns"
