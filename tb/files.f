@@ -1,0 +1,3 @@
++incdir+tb
+tb/mqm_model.sv
+tb/mqm_tb.sv
