@@ -1,0 +1,38 @@
+// ---------------------------------------------------------------------
+// mqm_clock_divider.v
+// Divide-by-two AXI clock and its phase
+// ---------------------------------------------------------------------
+
+module mqm_clock_divider (
+    input  wire clk,
+    input  wire reset,
+    input  wire test_mode,
+    output wire axi_clk,
+    output reg  axi_phase,
+    output reg  axi_edge
+);
+
+    reg div_open;
+
+    // The three registers share one next state. axi_phase drives the port
+    // and axi_edge the core logic, so neither loads the gate's enable.
+    always @(posedge clk) begin
+        if (reset) begin
+            div_open <= 1'b1;
+            axi_phase <= 1'b1;
+            axi_edge <= 1'b1;
+        end else begin
+            div_open <= ~div_open;
+            axi_phase <= ~div_open;
+            axi_edge <= ~div_open;
+        end
+    end
+
+    mqm_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (div_open),
+        .test_mode (test_mode),
+        .gclk      (axi_clk)
+    );
+
+endmodule
