@@ -7,9 +7,9 @@ include = "signoff/mqm_slice.limits.toml"
 design  = "designs/mqm_slice.json"
 
 [files]
-synth = "build/mqm_slice/synth.v"
-def   = "build/mqm_slice/results/6_final.def"
-gds   = "build/mqm_slice/results/6_final.gds"
+synth = "build/mqm_slice/synth/mqm_slice.v"
+def   = "build/mqm_slice/orfs/results/asap7/mqm_slice/base/6_final.def"
+gds   = "build/mqm_slice/orfs/results/asap7/mqm_slice/base/6_final.gds"
 
 # =====================================================================
 # Modes

@@ -7,9 +7,9 @@ include = "signoff/mqm_top.limits.toml"
 design  = "designs/mqm_top.json"
 
 [files]
-synth = "build/mqm_top/synth.v"
-def   = "build/mqm_top/results/6_final.def"
-gds   = "build/mqm_top/results/6_final.gds"
+synth = "build/mqm_top/synth/mqm_top.v"
+def   = "build/mqm_top/orfs/results/asap7/mqm_top/base/6_final.def"
+gds   = "build/mqm_top/orfs/results/asap7/mqm_top/base/6_final.gds"
 
 # =====================================================================
 # Modes
@@ -66,7 +66,7 @@ load_ff = 10.0
 [[macro]]
 name = "mqm_slice"
 lef  = "build/mqm_slice/results/mqm_slice.lef"
-gds  = "build/mqm_slice/results/6_final.gds"
+gds  = "build/mqm_slice/orfs/results/asap7/mqm_slice/base/6_final.gds"
 
 [macro.lib]
 slow    = "build/mqm_slice/results/mqm_slice_slow.lib"
