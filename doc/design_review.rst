@@ -18,38 +18,40 @@ was wrong but the design still worked.
 ==================================
 
 The findings on the architecture plan are given in the next table.
+Every testbench run compares every field of every response with the
+reference model, and the runs named below aim at the case itself.
 
 ===  =================================  ========  ===================================  ===============================
 ID   Failing case                       Severity  Fix                                  Covered by
 ===  =================================  ========  ===================================  ===============================
-R1   The multicast payload (pointer,    serious   Descriptor bits 19:18 are reserved   testbench run to be named
-     length, tag, source port, two                and carry no flags. A type bit is    (every field of every response
-     flags, copy ID) and a type bit               added, and the payload is exactly    against the model, extreme
-     need 56 bits, two more than the              54 bits with the source port kept.   values in every field)
+R1   The multicast payload (pointer,    serious   Descriptor bits 19:18 are reserved   ``+test=fields`` (every field
+     length, tag, source port, two                and carry no flags. A type bit is    of both kinds at its limits)
+     flags, copy ID) and a type bit               added, and the payload is exactly
+     need 56 bits, two more than the              54 bits with the source port kept.
      node holds.
-R2   With word-aligned lists and a      serious   The head is {count[4:0],             testbench run to be named
-     9-bit start, only 512 of 2,048               start[10:0]}, start in units of      (all 2,048 groups with one
-     groups can hold one replica in               two records, up to 31 replicas a     replica in every slice, groups
-     slice 0.                                     group in a slice.                    0 and 2,047)
+R2   With word-aligned lists and a      serious   The head is {count[4:0],             ``+test=all_groups`` (all 2,048
+     9-bit start, only 512 of 2,048               start[10:0]}, start in units of      groups with one replica in
+     groups can hold one replica in               two records, up to 31 replicas a     every slice, groups 0 and
+     slice 0.                                     group in a slice.                    2,047)
 R3   Responses tied to their            serious   The merge puts up to four            ``+test=workload``
-     requesting lane block a lane                 responses a cycle on any free        (``out_per_cycle``), and
-     whenever two lanes hit one slice             lane, and the returned tag carries   testbench run to be named (two
-     (59% of cycles), so output falls             the lane index.                      lanes to one slice every cycle)
+     requesting lane block a lane                 responses a cycle on any free        (``out_per_cycle``) and
+     whenever two lanes hit one slice             lane, and the returned tag carries   ``+test=lanes`` (two lanes to
+     (59% of cycles), so output falls             the lane index.                      one slice every cycle)
      below four a cycle.
-R4   A head write is a read and a       serious   A head access uses only cycles       testbench run to be named (head
+R4   A head write is a read and a       serious   A head access uses only cycles       ``+test=head_write`` (head
      write of a single-port macro. In             without a lookup, and the top        rewrites over AXI during
-     a single free slot it delays the             holds broadcasts until it is done.   multicast at one a cycle,
-     next lookup, whose count misses              The walker takes {count, start}      checking every count and
-     the top's adding cycle and frees             from the walk FIFO.                  release)
+     a single free slot it delays the             holds broadcasts until it is done.   multicast at one a cycle)
+     next lookup, whose count misses              The walker takes {count, start}
+     the top's adding cycle and frees             from the walk FIFO.
      a buffer early.
-R5   A divider reset by ``rst_n``       serious   The toggle register resets open,     testbench run to be named (each
-     either stops ``axi_clk`` for good            under ``axi_rst_n`` only. A          reset alone in mid-traffic, an
-     or runs it at 850 MHz in a core              registered ``axi_phase`` marks the   access in the first cycle after
-     reset, and after reset no port               AXI edges (see S2 and S4).           it, the AXI master following
-     shows which edge is an AXI edge.                                                  ``axi_phase``)
-R6   A 2:1 incast onto port 12 empties  serious   Each slice raises a registered       testbench run to be named (one
-     slice 3's nodes in about 8,100               node-low flag with a 64-node         slice filled through one port,
-     cycles. Its walker stalls,                   reserve for unicasts in flight. A    other slices at full rate)
+R5   A divider reset by ``rst_n``       serious   The toggle register resets open,     ``+test=resets`` (each reset
+     either stops ``axi_clk`` for good            under ``axi_rst_n`` only. A          alone in mid-traffic, an
+     or runs it at 850 MHz in a core              registered ``axi_phase`` marks the   access in the first cycle
+     reset, and after reset no port               AXI edges (see S2 and S4).           after it)
+     shows which edge is an AXI edge.
+R6   A 2:1 incast onto port 12 empties  serious   Each slice raises a registered       ``+test=exhaust`` (slice 3
+     slice 3's nodes in about 8,100               node-low flag with a 64-node         filled through port 12, other
+     cycles. Its walker stalls,                   reserve for unicasts in flight. A    slices at full rate)
      broadcasts stop and every                    lookup reserves nodes and drops a
      admission lane blocks.                       multicast that does not fit,
                                                   counting it.
@@ -88,31 +90,31 @@ listed in the specification, section 12.
 ===  =================================  ========  ===================================  ===============================
 ID   Failing case                       Severity  Fix                                  Covered by
 ===  =================================  ========  ===================================  ===============================
-S1   ECO A compares a replica's port    serious   A two-bit ``pipe_id`` input at the   testbench run to be named
-     with the source port, which is               top is registered and routed to      (source port returned in
-     global (0 to 127). Without the               every slice beside ``slice_id``,     multicast copies, ``pipe_id``
-     pipe number a slice cannot tell              and read in ``STATUS``.              in ``STATUS``)
-     port 5 of pipe 0 from port 5 of
+S1   ECO A compares a replica's port    serious   A two-bit ``pipe_id`` input at the   ``+test=fields`` (source port
+     with the source port, which is               top is registered and routed to      127 returned in multicast
+     global (0 to 127). Without the               every slice beside ``slice_id``,     copies) and ``+test=resets``
+     pipe number a slice cannot tell              and read in ``STATUS``.              (``pipe_id`` changed in a core
+     port 5 of pipe 0 from port 5 of                                                   reset, read in ``STATUS``)
      pipe 1.
 S2   ``axi_phase`` meets its 1,180 ps   serious   ``axi_phase`` comes from a           every testbench run (the AXI
-     AXI budget, but settles too late             ``core_clk`` register, high in       master follows ``axi_phase``),
-     in a 1.176 ns cycle for a                    exactly the cycles that end on an    and the port budgets at
-     ``core_clk`` neighbour that                  ``axi_clk`` edge, and is also        sign-off
-     samples it in every cycle.                   timed as a ``core_clk`` output.
-S3   A slice out of response credit     serious   The top reserves a response buffer   testbench run to be named
-     must hold its responses, but it              entry before it sends each           (eight dequeues each to slices
-     cannot stop the dequeues that                dequeue, the slice accepts every     0 to 3 in consecutive cycles,
-     keep arriving, so a burst to one             dequeue, and there is no response    then one a cycle to slices 4 to
-     slice loses responses.                       credit.                              7)
-S4   A core reset alone resets the AXI  serious   The endpoint is reset by             testbench run to be named (core
-     endpoint too, discards an                    ``axi_rst_n`` only. In a core        reset alone with an AXI read
-     accepted access and leaves the               reset the divider keeps running,     accepted, expecting SLVERR)
+     AXI budget, but settles too late             ``core_clk`` register, high in       master follows ``axi_phase``
+     in a 1.176 ns cycle for a                    exactly the cycles that end on an    and checks that it alternates),
+     ``core_clk`` neighbour that                  ``axi_clk`` edge, and is also        and the port budgets at
+     samples it in every cycle.                   timed as a ``core_clk`` output.      sign-off
+S3   A slice out of response credit     serious   The top reserves a response buffer   ``+test=lanes`` (eight
+     must hold its responses, but it              entry before it sends each           dequeues each to slices 0 to 3
+     cannot stop the dequeues that                dequeue, the slice accepts every     in consecutive cycles, then one
+     keep arriving, so a burst to one             dequeue, and there is no response    a cycle to slices 4 to 7)
+     slice loses responses.                       credit.
+S4   A core reset alone resets the AXI  serious   The endpoint is reset by             ``+test=resets`` (core reset
+     endpoint too, discards an                    ``axi_rst_n`` only. In a core        with a slice read in flight,
+     accepted access and leaves the               reset the divider keeps running,     expecting SLVERR)
      AXI master waiting forever.                  no new access is accepted, and an
                                                   accepted one completes with SLVERR.
-S5   Software moves group 5's list and  serious   Before a replica access the top      testbench run to be named
-     reuses its old records for                   holds broadcasts until the slice's   (group 5 moved and its old
-     another group while a walk of                walk FIFO and walker are empty,      records rewritten with walks
-     group 5 is queued. The walk reads            and before a head access until no    queued, no copy to the other
-     the new records and sends copies             lookup is in flight. Broadcasts      group's ports)
+S5   Software moves group 5's list and  serious   Before a replica access the top      ``+test=replica_move`` (group
+     reuses its old records for                   holds broadcasts until the slice's   5 moved and its old records
+     another group while a walk of                walk FIFO and walker are empty,      given to group 7 with walks
+     group 5 is queued. The walk reads            and before a head access until no    queued)
+     the new records and sends copies             lookup is in flight. Broadcasts
      to the other group's ports.                  resume after ``cfg_done``.
 ===  =================================  ========  ===================================  ===============================

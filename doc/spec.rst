@@ -18,9 +18,9 @@ The block runs at 850 MHz in ASAP7 and is built in two levels. The top
 route, the response merge, the AXI4-Lite endpoint and the clock divider.
 The slice ``mqm_slice`` is hardened once and placed eight times as
 ``u_slice0`` to ``u_slice7``. Slice *s* owns ports 4\ *s* to 4\ *s*\ +3,
-which are queues 32\ *s* to 32\ *s*\ +31 of the pipe. It holds their
-queue state, their nodes, the group heads and the replica lists, in 11
-SRAM macros (88 in all).
+which are queues 32\ *s* to 32\ *s*\ +31 of the pipe. It keeps their
+queue state in flops, and their nodes, the group heads and the replica
+lists in 11 SRAM macros (88 in all).
 
 The ports, registers, cycle timing and conflict outcomes of both levels
 are given in the interface specification, which governs where the two
@@ -201,10 +201,10 @@ The slice answers every dequeue three cycles after it is on the
 to a slice only after it has reserved an entry in that slice's response
 buffer, which makes a response credit unnecessary. An entry is
 reserved when the ``deq_`` register is loaded (end of *t*\ +1) and freed
-when the response leaves the buffer (end of *t*\ +6), and it can be
-reserved again at the end of *t*\ +7 at the earliest. To sustain one
-dequeue a cycle into one slice, its response buffer must therefore hold
-six entries.
+when the response leaves the buffer in *t*\ +6. The free is registered,
+so the entry can be reserved again at the end of *t*\ +7. To sustain
+one dequeue a cycle into one slice, its response buffer must therefore
+hold six entries, which is the depth the top uses.
 
 A dequeue of an empty queue is decided from the depth in cycle *t*\ +3.
 Nothing is read or freed, and the response carries ``rsp_empty``.
@@ -268,14 +268,17 @@ counts the drop. The fan-out count therefore always equals the copies
 queued. Because every lookup takes exactly this latency, the top adds
 the eight reports in a fixed cycle after the broadcast.
 
-The walker pops {count, start, class, payload} from the walk FIFO and
+The walker takes {count, start, class, payload} from the walk FIFO and
 never reads the head memory. Record *r* of a list is byte ``r[2:0]`` of
 word ``r[10:3]`` of replica memory ``r[11]``, and the list of a group
-starts at record 2 x start. The walker reads words by incrementing the
-address and appends one replica a cycle to local queue {port, class}.
-It fetches the first word of the next walk while the current one
-finishes, to keep the append rate across walk boundaries. The source
-port travels in the walk FIFO entry and the node payload.
+starts at record 2 x start. The walker reads one word a cycle by
+incrementing the address, into a buffer of three words, and appends
+one replica a cycle to local queue {port, class}. Words of the next
+walk are read while the current one finishes, to keep the append rate
+across walk boundaries. The first word of a walk pushed in *P*\ +2 is
+read in *P*\ +3, and its first replica is appended in *P*\ +6 at the
+earliest. The source port travels in the walk FIFO entry and the node
+payload.
 
 2.7 Fan-out count
 -----------------
@@ -287,10 +290,11 @@ four copies of one tag can return in one cycle. A count that is zero
 after being set makes the tag ready for release, and a round-robin scan
 issues at most one release a cycle.
 
-A decrement cannot precede the set. The earliest replica is appended
-in *P*\ +4, when the first replica word arrives. A dequeue that finds it
-is selected in *P*\ +5 at the earliest and reaches the merge in
-*P*\ +8, five cycles after the reports are on the slices' pins.
+A decrement cannot precede the set. The top registers the reports at
+the end of *P*\ +3 and writes the count at the end of *P*\ +5. A dequeue
+that finds the first replica (appended in *P*\ +6) is selected in
+*P*\ +7 at the earliest, its response is on ``eg_rsp`` in *P*\ +11, and
+the decrement lands at the end of *P*\ +12.
 
 2.8 Free list and node reserve
 ------------------------------
@@ -316,17 +320,18 @@ Where the unicast is                                          At most
 ===========================================================  ===========
 slice's unicast input register, appended in cycle *c*         1
 top's ``uc_`` register                                        1
-the slice's dispatch FIFO                                     *D*
+top's dispatch FIFO for the slice                          *D*
 top's input register                                          4
 accepted in cycles *c* to *c*\ +2, before admission reacts    12
 total                                                         *D* + 18
 ===========================================================  ===========
 
 The reserve holds while *D* + 18 is at most 63, that is for a dispatch
-FIFO of up to 45 entries. The sum is an upper bound, since
-``adm_ready`` also stops admission when a FIFO lacks room for eight
-more descriptors. The depth *D* is set in the top's RTL and must be
-confirmed against this bound.
+FIFO of up to 45 entries. The top uses 12 entries, so at most 30
+unicasts can still arrive, and 33 nodes of the reserve are left over.
+The sum is an upper bound, since ``adm_ready`` also stops admission
+when a FIFO lacks room for more descriptors. A deeper FIFO must be
+checked against this bound.
 
 A unicast that still finds no free node is dropped and counted in
 ``UC_DROPS``. That happens only when admission ignores the flag.
@@ -411,9 +416,12 @@ cycle.
 ``rst_n`` and ``axi_rst_n`` are asynchronous at the pins. Each passes
 through a two-stage synchronizer (``mqm_sync``) on the ungated ``clk``.
 Every register uses a synchronous reset, because the kit's scan flops
-have no asynchronous reset. The synchronized core reset reaches the
-units and the eight slices through registered copies, so the reset
-nets are timed as ordinary data.
+have no asynchronous reset. The synchronized core reset passes one more
+register and then reaches the units and the eight slices through
+registered copies, so the reset nets are timed as ordinary data. The
+ready logic takes the reset from the extra register, two cycles before
+the copies act, so that no port accepts a transfer into logic that is
+entering reset.
 
 ``axi_rst_n`` alone resets the AXI endpoint and the divider, and holds
 ``div_open`` at 1. The core reset leaves both running. While the core
@@ -450,19 +458,22 @@ The macro area is
 which is 5,056 um² in all. With 24,000 cells (3,216 um²) the core needs
 (3,216 + 5,056) / 0.48 = 17,234 um². At 1:1.8 that is 97.8 x 176.1 um,
 and the first outline is 98 x 176 um. Macros take 29% of it and
-standard cells 19%. The outline is set again at RTL freeze from the
-first full pass, and then rounded to the placement grid.
+standard cells 19%. Rounded to the placement grid, the die is
+98.28 x 176.58 um with a core margin of 1.08 um. The outline is set
+again at RTL freeze from the first full pass.
 
 5.2 Slice placement
 -------------------
 
 The dequeue, append, queue-state and free-list logic sits near the
-pins. The eight node banks stand just north of it, as mirrored pairs
-with their pins facing the 8:1 read mux between them. The head memory
-stands on the west edge and the replica memories on the east edge,
-both in the north half with their pins facing the walker between them.
-The head memory is therefore flipped (MY) so that its left-edge pins
-face east.
+pins. The eight node banks stand just north of it in a block of two by
+two mirrored pairs that spans the core width. In each pair the west
+bank is flipped (MY), so the two banks face each other across a channel
+that holds the first stage of the read mux, and the rest of the mux
+sits between the pairs. The head memory stands in the north-west
+corner and the replica memories are stacked in the north-east corner,
+with the walker between them. The head memory is flipped (MY) so that
+its pins face east.
 
 Each macro input needs about 50 ps of hold at every corner. Room for
 about five hold buffers an input is kept in front of the macro pins.
@@ -506,12 +517,27 @@ Instances              Row    Orientation  Lower-left corner x, y (um)
 ``u_slice4`` to ``7``  lower  MX           6 + 110 k, 6
 =====================  =====  ===========  ============================
 
-Here *k* is the column, 0 to 3 from west to east. Admission enters at
-the spine's west end and egress at its east end. Each column's dispatch
-FIFOs, request FIFOs and response buffers sit in the spine between
-that column's two slices. The fan-out table and the configuration logic
-sit near the center. The north and south ports reach the spine on M7
-over the slices.
+Here *k* is the column, 0 to 3 from west to east. With the slice
+rounded as in section 5.1 and every edge snapped to the site and row
+grid, the first top die is about 441 x 414 um.
+
+Admission enters at the spine's west end and egress at its east end.
+Each column's dispatch FIFOs, request FIFOs and response buffers sit in
+the spine between that column's two slices. The fan-out table and the
+configuration logic sit near the center. The north and south ports
+reach the spine on M7 over the slices.
+
+5.4 Slice boundary budget
+-------------------------
+
+Every slice port is registered on both sides of the boundary, so each
+crossing is a single-cycle path from a register in one level to a
+register in the other. Of the 1,141 ps left after the setup
+uncertainty, the slice keeps about 300 ps for its port register and the
+route to its pin. The other 840 ps belong to the top, and the slice's
+constraints give them as an input and output delay of 840 ps at every
+pin. The longest routes at the top, from the ``enq_`` pins of the west
+column to the east port registers, are about 400 um.
 
 6. Power grid and IR drop
 =========================
@@ -587,9 +613,8 @@ with its own port pair. Chains 0 to 31 are slice *s*'s chains 0 to 3 at
 4\ *s* to 4\ *s*\ +3, and 32 to 35 are the top's.
 
 The chains are stitched by location after the first global
-placement. The kit's
-``SDFHx1`` has only an inverted output, so data inverts along a chain,
-and the scan shift simulation accounts for it. A lockup latch is placed
+placement. The kit's ``SDFHx1`` has only an inverted output, so data
+inverts along a chain, and the scan shift simulation accounts for it. A lockup latch is placed
 wherever a chain passes between clock domains (``core_clk`` and
 ``axi_clk`` at the top). No chain ends on a synchronizer's first stage.
 ``scan_en`` is buffered as a tree.
@@ -634,10 +659,25 @@ checks every field of every response, order within each queue, exactly
 one response for each accepted dequeue, one release for each accepted
 multicast and never before its last copy's response, the enqueue events
 against the appends, the registers, and the latencies without
-contention. Directed runs cover each reset alone in mid-traffic with an
-access in the first cycle after it ends, the conflicts of the interface
-specification, section 6, and the findings of the design review. The
-AXI master finds ``axi_clk`` edges by following ``axi_phase``.
+contention. The AXI master finds ``axi_clk`` edges by following
+``axi_phase``. The runs are given in the next table.
+
+=========================  ====================================================================
+Run                        Aim
+=========================  ====================================================================
+``+test=workload``         sustained traffic, the figures below and the power windows
+``+test=resets``           each reset alone in mid-traffic, a transfer in the first cycle
+                           after it, SLVERR for an access caught by a core reset
+``+test=groups``           multicast with zero, one and 31 replicas in a slice
+``+test=all_groups``       all 2,048 groups with one replica in every slice
+``+test=head_write``       head rewrites during multicast at one a cycle
+``+test=replica_move``     a list moved and its old records reused while walks are queued
+``+test=exhaust``          one slice filled through one port, node-low flag and drops
+``+test=lanes``            lanes meeting on one slice or queue, bursts, empty queues
+``+test=fields``           every descriptor field at its limits, fan-out tag reuse
+``+test=registers``        register map, byte strobes, unmapped and reserved addresses
+``+test=random``           random mix, one run for each seed
+=========================  ====================================================================
 
 The workload run measures the figures in the next table, with the load
 and idle windows that the power analysis uses.
