@@ -320,7 +320,7 @@ Where the unicast is                                          At most
 ===========================================================  ===========
 slice's unicast input register, appended in cycle *c*         1
 top's ``uc_`` register                                        1
-top's dispatch FIFO for the slice                          *D*
+top's dispatch FIFO for the slice                             *D*
 top's input register                                          4
 accepted in cycles *c* to *c*\ +2, before admission reacts    12
 total                                                         *D* + 18
