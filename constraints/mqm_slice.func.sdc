@@ -75,12 +75,19 @@ set_output_delay {*}$core -max 840 $config_out
 set_output_delay {*}$core -min 0   $config_out
 
 # Reset, straps and spares
-set misc_in  [get_ports {rst_n slice_id[*] pipe_id[*] spare_in[*]}]
+set misc_in  [get_ports {slice_id[*] pipe_id[*] spare_in[*]}]
 set misc_out [get_ports {spare_out[*]}]
 set_input_delay  {*}$core -max 840 $misc_in
 set_input_delay  {*}$core -min 0   $misc_in
 set_output_delay {*}$core -max 840 $misc_out
 set_output_delay {*}$core -min 0   $misc_out
+
+# The synchronous reset reaches every register of the slice. The top
+# drives it from a register beside the pin, so the slice takes most of
+# the cycle for its reset tree.
+set reset [get_ports rst_n]
+set_input_delay {*}$core -max 300 $reset
+set_input_delay {*}$core -min 0   $reset
 
 # Scan ports carry the chains' end flops in this mode too
 set scan_in  [get_ports {scan_in[*]}]

@@ -27,8 +27,15 @@ sdc  = ["constraints/mqm_slice.shift.sdc"]
 # Port budgets
 # =====================================================================
 
-# Both sides of every slice port are registered, and the slice keeps
-# 300 ps of the 1,141 ps left after uncertainty.
+# The reset fans out to every register, so the top's registered copy
+# sits beside the pin and the slice keeps the rest of the cycle.
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+# Both sides of every other slice port are registered, and the slice
+# keeps 300 ps of the 1,141 ps left after uncertainty.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
