@@ -486,12 +486,11 @@ The upper row is placed in R0 and the lower row in MX, so every slice's
 pins face the spine. Channels between slices are 12 um and hold no
 standard cells. The top routes on M1 to M7.
 
-The outline is derived from the slice outline, as follows.
-
-- Width: 4 x 98 + 3 x 12 = 428 um of slices and channels, plus a 6 um
-  margin at each end for the port pins, is 440 um.
-- Height: 2 x 176 + 48 = 400 um of slices and spine, plus a 6 um margin
-  at each edge, is 412 um.
+The outline is derived from the slice outline. Four slices and three
+channels are 4 x 98 + 3 x 12 = 428 um wide, and with a 6 um margin at
+each end for the port pins the die is 440 um wide. Two slices and the
+spine are 2 x 176 + 48 = 400 um high, and with the same margin the die
+is 412 um high.
 
 The spine's width is set by its wires, not its cells. The slices block
 M1 to M6, so every east-west bus runs inside the spine on M2, M4 and
@@ -644,7 +643,8 @@ ECO A skips a replica whose global port, 32 x ``pipe_id`` + 4 x
 ``slice_id`` + port, equals the packet's source port, and the top
 decrements the count for each skip as a dequeue would. The source port
 is 7 bits (0 to 127) over all four pipes, so the slice needs
-``pipe_id`` to recognise the ingress port.
+``pipe_id`` to recognise the ingress port. How a skip reaches the top's
+count is still open (section 13).
 
 Each level places spare gates, about 0.5% of its cells, after global
 placement (about 120 in a slice of 24,000 cells). New flops join
@@ -762,4 +762,9 @@ a slice receives a unicast in every cycle      its walker appends no replica and
                                                the latest when the slice raises its node-low flag
 ``NODES`` above 1,024                          not possible with these macros, so the range is cut to 768 to
                                                1,024
+ECO A skip report                              open. A skip must return the packet's 8-bit fan-out tag to the
+                                               top, which needs at least 9 bits with its valid against four
+                                               spare outputs, and the table's four decrement ports are taken
+                                               by the response lanes. The report must be settled before
+                                               netlist freeze, because pins cannot change in an ECO.
 =============================================  ==============================================================
