@@ -529,14 +529,21 @@ reach the spine on M7 over the slices.
 5.4 Slice boundary budget
 -------------------------
 
-Every slice port is registered on both sides of the boundary, so each
-crossing is a single-cycle path from a register in one level to a
-register in the other. Of the 1,141 ps left after the setup
+Every slice port other than ``rst_n`` is registered on both sides of
+the boundary, so each crossing is a single-cycle path from a register
+in one level to a register in the other. Of the 1,141 ps left after the setup
 uncertainty, the slice keeps about 300 ps for its port register and the
 route to its pin. The other 840 ps belong to the top, and the slice's
 constraints give them as an input and output delay of 840 ps at every
 pin. The longest routes at the top, from the ``enq_`` pins of the west
 column to the east port registers, are about 400 um.
+
+The slice's ``rst_n`` is the one exception. The slice uses it directly
+as the synchronous reset of every register, so its fan-out tree needs
+most of the cycle. The top drives each slice's reset from its own
+register, which must be placed beside the slice's pin, and the slice's
+constraints give the pin an input delay of 300 ps. That leaves 841 ps
+for the reset tree inside the slice.
 
 6. Power grid and IR drop
 =========================
