@@ -192,7 +192,8 @@ head or replica memory (section 5.3).
 ------------------
 
 ``eg_enq_valid[s]`` is high for one cycle for every node appended in
-slice *s*, with its local queue on ``eg_enq_queue[5s+4:5s]``. A
+slice *s*, with its local queue on ``eg_enq_queue[5s+4:5s]``, and for
+every unicast dropped there for lack of a node (section 2.2). A
 dequeue of that queue accepted in the event's cycle or later finds the
 node.
 
@@ -345,9 +346,9 @@ Port                   Dir   Width  Description
 
 Unicasts. The slice takes a unicast in every cycle in which
 ``uc_valid`` is high. Unicast appends have priority over replica
-appends, so each is appended in the cycle after it is registered, and
-its enqueue event is sent from the pins in the cycle it arrives. No
-credit is needed.
+appends, so each is appended in the cycle after it is registered. Its
+enqueue event is loaded straight from the ``uc_`` pins and is on the
+``enq_`` pins in the next cycle. No credit is needed.
 
 Multicast. The top counts walk FIFO credits for each slice, starting
 at 8 after reset, and broadcasts only while every slice has one. The
@@ -446,7 +447,7 @@ head write during multicast at one a cycle              broadcasts wait; each lo
                                                         broadcast order
 replica write with a walk queued                        the write waits for the walks; broadcasts wait for the write
 fan-out tag reused before its release                   the new multicast is dropped and counted in ``TAG_ERRORS``
-node exhaustion in one slice                            ``adm_node_low`` rises at 64 available nodes; a multicast that
+node exhaustion in one slice                            ``adm_node_low`` is high below 64 available nodes; a multicast that
                                                         does not fit above that is dropped in the slice
 AXI read and write in one cycle                         order free
 configuration access during core reset or head clear    not accepted; accepted ones complete with SLVERR
