@@ -1,0 +1,38 @@
+// ---------------------------------------------------------------------
+// fakeregfile_128x64.v
+// Two-port 128x64 register file model
+// ---------------------------------------------------------------------
+
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] memory [0:127];
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // A read of the row being written on the same edge returns X. The check
+    // assumes that rclk and wclk are one clock, as they are in the slice.
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            if (wen_in && raddr_in == waddr_in) begin
+                rdata_out <= {64{1'bx}};
+            end else begin
+                rdata_out <= memory[raddr_in];
+            end
+        end
+    end
+
+endmodule

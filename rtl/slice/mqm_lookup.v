@@ -1,0 +1,123 @@
+// ---------------------------------------------------------------------
+// mqm_lookup.v
+// Multicast group lookup, node reservation and credits
+// ---------------------------------------------------------------------
+
+module mqm_lookup (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire         request_valid,
+    input  wire [10:0]  request_group,
+    input  wire [2:0]   request_class,
+    input  wire [46:0]  request_payload,
+    input  wire         config_enable,
+    input  wire         config_write,
+    input  wire [7:0]   config_address,
+    output wire         head_enable,
+    output wire         head_write,
+    output wire [7:0]   head_address,
+    input  wire [127:0] head_data,
+    input  wire [10:0]  free_count,
+    input  wire         replica_append,
+    output wire         spare_nonzero,
+    input  wire         walk_full,
+    input  wire         walk_pop,
+    output wire         walk_push,
+    output wire [65:0]  walk_entry,
+    output reg          lookup_valid,
+    output wire         drop,
+    output reg  [4:0]   cnt_count,
+    output reg          mc_credit,
+    output reg          uc_node_low,
+    output wire         busy
+);
+
+    reg  [2:0]  lookup_lane;
+    reg  [2:0]  lookup_class;
+    reg  [46:0] lookup_payload;
+    reg  [10:0] reserved_count;
+    reg  [3:0]  credit_pending;
+
+    wire lookup_clk;
+
+    // -----------------------------------------------------------------
+    // Head memory address
+    // -----------------------------------------------------------------
+
+    // Configuration uses the port only in cycles without a lookup
+    assign head_enable  = request_valid || config_enable;
+    assign head_write   = !request_valid && config_write;
+    assign head_address = request_valid ? request_group[10:3] : config_address;
+
+    mqm_clock_gate u_lookup_gate (
+        .clk       (clk),
+        .enable    (request_valid),
+        .test_mode (test_mode),
+        .gclk      (lookup_clk)
+    );
+
+    always @(posedge lookup_clk) begin
+        lookup_lane    <= request_group[2:0];
+        lookup_class   <= request_class;
+        lookup_payload <= request_payload;
+    end
+
+    // -----------------------------------------------------------------
+    // Admission decision
+    // -----------------------------------------------------------------
+
+    wire [15:0] head       = head_data[16 * lookup_lane +: 16];
+    wire [4:0]  head_count = head[15:11];
+    wire [10:0] head_start = head[10:0];
+
+    // Nodes not yet promised to accepted multicasts
+    wire [10:0] spare      = free_count - reserved_count;
+    wire        spare_low  = spare < 11'd64;
+    wire        fits       = spare >= {6'd0, head_count} + 11'd64 && !walk_full;
+    wire        replicas   = head_count != 5'd0;
+
+    assign spare_nonzero = spare != 11'd0;
+    assign walk_push     = lookup_valid && replicas && fits;
+    assign drop          = lookup_valid && replicas && !fits;
+    assign walk_entry    = {head_count, head_start, lookup_class, lookup_payload};
+
+    wire [10:0] reserved_add  = walk_push ? {6'd0, head_count} : 11'd0;
+    wire [10:0] reserved_next = reserved_count + reserved_add - {10'd0, replica_append};
+
+    // -----------------------------------------------------------------
+    // Credits
+    // -----------------------------------------------------------------
+
+    // A walk leaving the FIFO and a lookup that pushes nothing can return
+    // credits in the same cycle, so the second one waits in credit_pending.
+    wire [3:0] credit_total = credit_pending + {3'd0, walk_pop} + {3'd0, lookup_valid && !walk_push};
+    wire       credit_send  = credit_total != 4'd0;
+
+    // -----------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lookup_valid   <= 1'b0;
+            reserved_count <= 11'd0;
+            credit_pending <= 4'd0;
+            cnt_count      <= 5'd0;
+            mc_credit      <= 1'b0;
+            uc_node_low    <= 1'b0;
+        end else begin
+            lookup_valid   <= request_valid;
+            reserved_count <= reserved_next;
+            credit_pending <= credit_total - {3'd0, credit_send};
+            mc_credit      <= credit_send;
+            uc_node_low    <= spare_low;
+            if (lookup_valid) begin
+                cnt_count <= walk_push ? head_count : 5'd0;
+            end
+        end
+    end
+
+    assign busy = lookup_valid || mc_credit || credit_pending != 4'd0 || spare_low != uc_node_low;
+
+endmodule
