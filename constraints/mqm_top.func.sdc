@@ -15,7 +15,7 @@ create_clock -name core_clk -period 1176 [get_ports clk]
 create_generated_clock -name axi_clk \
     -source [get_ports clk] -master_clock core_clk \
     -edges {1 2 5} \
-    [get_pins u_clock_divider/u_gate/u_cell/GCLK]
+    [get_pins u_clock_divider.u_gate.u_cell/GCLK]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

@@ -6,6 +6,10 @@
 include = "signoff/mqm_top.limits.toml"
 design  = "designs/mqm_top.json"
 
+# The slice flow's results, which hold its abstract and timing views
+[vars]
+slice = "build/mqm_slice/orfs/results/asap7/mqm_slice/base"
+
 [files]
 synth = "build/mqm_top/synth/mqm_top.v"
 def   = "build/mqm_top/orfs/results/asap7/mqm_top/base/6_final.def"
@@ -65,13 +69,13 @@ load_ff = 10.0
 
 [[macro]]
 name = "mqm_slice"
-lef  = "build/mqm_slice/results/mqm_slice.lef"
-gds  = "build/mqm_slice/orfs/results/asap7/mqm_slice/base/6_final.gds"
+lef  = "$slice/mqm_slice.lef"
+gds  = "$slice/6_final.gds"
 
 [macro.lib]
-slow    = "build/mqm_slice/results/mqm_slice_slow.lib"
-typical = "build/mqm_slice/results/mqm_slice_typical.lib"
-fast    = "build/mqm_slice/results/mqm_slice_fast.lib"
+slow    = "$slice/mqm_slice_slow.lib"
+typical = "$slice/mqm_slice_typical.lib"
+fast    = "$slice/mqm_slice_fast.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"
