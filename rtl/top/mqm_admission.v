@@ -15,7 +15,7 @@ module mqm_admission (
     input  wire         core_ready,
     input  wire         dispatch_room,
     input  wire [255:0] pending,
-    output wire [255:0] lane_desc,
+    output wire [247:0] lane_fields,
     output wire [3:0]   lane_unicast,
     output wire [3:0]   lane_accept,
     output wire [31:0]  lane_tag,
@@ -38,6 +38,8 @@ module mqm_admission (
         end
     end
 
+    // A lane keeps the descriptor without its reserved bits 19:18, so
+    // field bit b is descriptor bit b + 2 from bit 18 up.
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : input_lane
@@ -51,12 +53,11 @@ module mqm_admission (
                 .gclk      (lane_clk)
             );
 
-            // Bits 19:18 are reserved and not stored
             always @(posedge lane_clk) begin
                 fields <= {adm_desc[64*lane+20 +: 44], adm_desc[64*lane +: 18]};
             end
 
-            assign lane_desc[64*lane +: 64] = {fields[61:18], 2'b00, fields[17:0]};
+            assign lane_fields[62*lane +: 62] = fields;
             assign lane_tag[8*lane +: 8] = fields[39:32];
         end
     endgenerate
@@ -70,8 +71,8 @@ module mqm_admission (
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : classify
-            assign lane_multicast[lane] = lane_valid[lane] & lane_desc[64*lane+63];
-            assign lane_unicast[lane] = lane_valid[lane] & ~lane_desc[64*lane+63];
+            assign lane_multicast[lane] = lane_valid[lane] & lane_fields[62*lane+61];
+            assign lane_unicast[lane] = lane_valid[lane] & ~lane_fields[62*lane+61];
             assign tag_pending[lane] = pending[lane_tag[8*lane +: 8]];
         end
     endgenerate

@@ -15,14 +15,14 @@ module mqm_axi_endpoint (
     input  wire [3:0]  axi_wstrb,
     output reg         axi_bvalid,
     input  wire        axi_bready,
-    output reg  [1:0]  axi_bresp,
+    output wire [1:0]  axi_bresp,
     input  wire        axi_arvalid,
     output reg         axi_arready,
     input  wire [17:0] axi_araddr,
     output reg         axi_rvalid,
     input  wire        axi_rready,
     output reg  [31:0] axi_rdata,
-    output reg  [1:0]  axi_rresp,
+    output wire [1:0]  axi_rresp,
     input  wire        core_ready,
     input  wire        core_reset_soon,
     input  wire        core_idle,
@@ -35,8 +35,6 @@ module mqm_axi_endpoint (
     output reg  [3:0]  request_wstrb
 );
 
-    localparam [1:0] OKAY = 2'b00;
-    localparam [1:0] SLVERR = 2'b10;
 
     // ------------------------------------------------------------------
     // Address and data holding
@@ -139,28 +137,35 @@ module mqm_axi_endpoint (
     // Responses
     // ------------------------------------------------------------------
 
+    // Only OKAY (00) and SLVERR (10) are returned, so bit 0 is tied low
+    reg write_error;
+    reg read_error;
+
     always @(posedge axi_clk) begin
         if (reset) begin
             axi_bvalid <= 1'b0;
-            axi_bresp <= OKAY;
+            write_error <= 1'b0;
             axi_rvalid <= 1'b0;
-            axi_rresp <= OKAY;
+            read_error <= 1'b0;
             axi_rdata <= 32'd0;
         end else begin
             if (write_response) begin
                 axi_bvalid <= 1'b1;
-                axi_bresp <= response_okay ? OKAY : SLVERR;
+                write_error <= ~response_okay;
             end else if (write_finish) begin
                 axi_bvalid <= 1'b0;
             end
             if (read_response) begin
                 axi_rvalid <= 1'b1;
-                axi_rresp <= response_okay ? OKAY : SLVERR;
+                read_error <= ~response_okay;
                 axi_rdata <= response_okay ? response_rdata : 32'd0;
             end else if (read_finish) begin
                 axi_rvalid <= 1'b0;
             end
         end
     end
+
+    assign axi_bresp = {write_error, 1'b0};
+    assign axi_rresp = {read_error, 1'b0};
 
 endmodule

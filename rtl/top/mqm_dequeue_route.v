@@ -1,11 +1,10 @@
 // ---------------------------------------------------------------------
 // mqm_dequeue_route.v
-// Dequeue lanes, request FIFOs and response reservations
+// Dequeue lanes, request FIFOs and slice issue
 // ---------------------------------------------------------------------
 
 module mqm_dequeue_route #(
-    parameter REQUEST_DEPTH  = 16,
-    parameter RESPONSE_DEPTH = 6
+    parameter REQUEST_DEPTH = 16
 ) (
     input  wire        clk,
     input  wire        reset,
@@ -15,7 +14,6 @@ module mqm_dequeue_route #(
     input  wire [15:0] eg_deq_tag,
     output reg  [3:0]  eg_deq_ready,
     input  wire        core_ready,
-    input  wire [7:0]  credit_return,
     output reg  [7:0]  deq_valid,
     output wire [39:0] deq_queue,
     output wire [47:0] deq_tag
@@ -65,71 +63,105 @@ module mqm_dequeue_route #(
     endgenerate
 
     // ------------------------------------------------------------------
-    // Request FIFOs, reservations and deq_ registers
+    // Request FIFOs
     // ------------------------------------------------------------------
 
-    localparam [2:0] CREDIT_START = RESPONSE_DEPTH;
+    // Sends can wait, so a FIFO keeps room for two more cycles of four
+    localparam [4:0] REQUEST_LIMIT = REQUEST_DEPTH - 8;
 
-    wire [7:0] request_room;
+    wire [7:0]  request_valid;
+    wire [87:0] request_data;
+    wire [7:0]  request_room;
+    wire [7:0]  send;
 
     genvar slice;
     generate
         for (slice = 0; slice < 8; slice = slice + 1) begin : request
-            wire [3:0]  write_valid;
-            wire        head_valid;
-            wire [10:0] head_data;
-            wire [4:0]  level;
-            wire        data_clk;
-            reg  [10:0] data;
-            reg  [2:0]  credit;
+            wire [3:0] write_valid;
+            wire [2:0] write_count;
+            wire [4:0] count;
 
             assign write_valid[0] = lane_valid[0] & (lane_slice[2:0] == slice);
             assign write_valid[1] = lane_valid[1] & (lane_slice[5:3] == slice);
             assign write_valid[2] = lane_valid[2] & (lane_slice[8:6] == slice);
             assign write_valid[3] = lane_valid[3] & (lane_slice[11:9] == slice);
+            assign write_count = {2'b0, write_valid[0]} + {2'b0, write_valid[1]} + {2'b0, write_valid[2]} + {2'b0, write_valid[3]};
 
-            // A credit returned last cycle can be spent in this one
-            wire reserve_ok = (credit != 3'd0) | credit_return[slice];
-            wire send = head_valid & reserve_ok;
+            assign request_room[slice] = (count + {2'b0, write_count}) <= REQUEST_LIMIT;
 
             mqm_lane_fifo #(
                 .WIDTH  (11),
                 .DEPTH  (REQUEST_DEPTH),
                 .BYPASS (1)
             ) u_fifo (
-                .clk         (clk),
-                .reset       (reset),
-                .test_mode   (test_mode),
-                .write_valid (write_valid),
-                .write_data  (lane_request),
-                .pop         (reserve_ok),
-                .head_valid  (head_valid),
-                .head_data   (head_data),
-                .level       (level)
+                .clk          (clk),
+                .reset        (reset),
+                .test_mode    (test_mode),
+                .write_valid  (write_valid),
+                .write_enable (1'b1),
+                .write_data   (lane_request),
+                .pop          (send[slice]),
+                .head_valid   (request_valid[slice]),
+                .head_data    (request_data[11*slice +: 11]),
+                .count        (count)
             );
+        end
+    endgenerate
 
-            // Sends wait for credits, so a FIFO keeps room for eight writes
-            assign request_room[slice] = (level <= REQUEST_DEPTH - 8);
+    // ------------------------------------------------------------------
+    // Issue, at most four slices a cycle
+    // ------------------------------------------------------------------
 
-            always @(posedge clk) begin
-                if (reset) begin
-                    credit <= CREDIT_START;
-                    deq_valid[slice] <= 1'b0;
-                end else begin
-                    credit <= credit + {2'b0, credit_return[slice]} - {2'b0, send};
-                    deq_valid[slice] <= send;
+    // Every slice answers exactly three cycles after its deq_ pins, so
+    // four sends a cycle give at most four responses a cycle, and the
+    // merge never has to hold one back. Each FIFO head counts the ready
+    // heads ahead of it in round-robin order and goes when that is below 4.
+    reg  [2:0] issue_pointer;
+    reg  [2:0] rank [0:7];
+    reg  [3:0] ahead [0:7];
+    reg  [2:0] last_send;
+    reg        fourth_send;
+    integer    source;
+    integer    other;
+
+    always @* begin
+        for (source = 0; source < 8; source = source + 1) begin
+            rank[source] = source[2:0] - issue_pointer;
+        end
+        for (source = 0; source < 8; source = source + 1) begin
+            ahead[source] = 4'd0;
+            for (other = 0; other < 8; other = other + 1) begin
+                if (request_valid[other] && rank[other] < rank[source]) begin
+                    ahead[source] = ahead[source] + 4'd1;
                 end
             end
+        end
+        last_send = 3'd0;
+        fourth_send = 1'b0;
+        for (source = 0; source < 8; source = source + 1) begin
+            if (request_valid[source] && ahead[source] == 4'd3) begin
+                last_send = source[2:0];
+                fourth_send = 1'b1;
+            end
+        end
+    end
+
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : issue
+            wire data_clk;
+            reg  [10:0] data;
+
+            assign send[slice] = request_valid[slice] & (ahead[slice] < 4'd4);
 
             mqm_clock_gate u_data_gate (
                 .clk       (clk),
-                .enable    (send),
+                .enable    (send[slice]),
                 .test_mode (test_mode),
                 .gclk      (data_clk)
             );
 
             always @(posedge data_clk) begin
-                data <= head_data;
+                data <= request_data[11*slice +: 11];
             end
 
             assign deq_tag[6*slice +: 6] = data[10:5];
@@ -137,14 +169,18 @@ module mqm_dequeue_route #(
         end
     endgenerate
 
-    // ------------------------------------------------------------------
-    // Ready
-    // ------------------------------------------------------------------
-
+    // The pointer moves past the fourth send, so a slice left out this
+    // cycle is ahead of it in the next.
     always @(posedge clk) begin
         if (reset) begin
+            issue_pointer <= 3'd0;
+            deq_valid <= 8'd0;
             eg_deq_ready <= 4'd0;
         end else begin
+            if (fourth_send) begin
+                issue_pointer <= last_send + 3'd1;
+            end
+            deq_valid <= send;
             eg_deq_ready <= {4{core_ready & (&request_room)}};
         end
     end

@@ -1,18 +1,19 @@
 // ---------------------------------------------------------------------
 // mqm_dispatch.v
-// Unicast FIFOs, multicast FIFO and broadcast credits
+// Admission skid, unicast FIFOs and multicast broadcast
 // ---------------------------------------------------------------------
 
 module mqm_dispatch #(
-    parameter UNICAST_DEPTH   = 12,
-    parameter MULTICAST_DEPTH = 12
+    parameter UNICAST_DEPTH   = 4,
+    parameter MULTICAST_DEPTH = 8
 ) (
     input  wire         clk,
     input  wire         reset,
     input  wire         test_mode,
     input  wire [3:0]   lane_unicast,
     input  wire [3:0]   lane_accept,
-    input  wire [255:0] lane_desc,
+    input  wire [247:0] lane_fields,
+    input  wire         admitting,
     input  wire         hold,
     input  wire [7:0]   slice_mc_credit,
     output wire         dispatch_room,
@@ -28,9 +29,73 @@ module mqm_dispatch #(
 );
 
     // ------------------------------------------------------------------
-    // Lane fields
+    // Skid rows
     // ------------------------------------------------------------------
 
+    // A row is one admission cycle: {unicast[3:0], multicast[3:0], fields}.
+    // Rows leave in order, one a cycle, and only when every FIFO can take
+    // its share. The two skid rows stand in for headroom in each of the
+    // nine FIFOs, which the stale ready would otherwise need.
+    wire [255:0] input_row = {lane_unicast, lane_accept, lane_fields};
+    wire         input_any = |{lane_unicast, lane_accept};
+
+    reg  [1:0]   skid_count;
+    reg          skid_head;
+    wire [255:0] skid_row [0:1];
+    wire         dispatch;
+
+    wire skid_empty = (skid_count == 2'd0);
+    wire push = input_any & ~(skid_empty & dispatch);
+    wire pop = ~skid_empty & dispatch;
+    wire skid_tail = skid_head ^ skid_count[0];
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : skid
+            wire         slot_clk;
+            reg  [255:0] row;
+
+            mqm_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (push & (skid_tail == slot)),
+                .test_mode (test_mode),
+                .gclk      (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                row <= input_row;
+            end
+
+            assign skid_row[slot] = row;
+        end
+    endgenerate
+
+    wire [1:0] skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            skid_count <= 2'd0;
+            skid_head <= 1'b0;
+        end else begin
+            skid_count <= skid_count_next;
+            skid_head <= skid_head ^ pop;
+        end
+    end
+
+    // A row admitted this cycle lands in the input registers and may have
+    // to join the skid in the next one.
+    assign dispatch_room = ({1'b0, skid_count_next} + {2'b0, admitting}) <= 3'd1;
+
+    // ------------------------------------------------------------------
+    // Head row
+    // ------------------------------------------------------------------
+
+    wire [255:0] head_row = skid_empty ? input_row : skid_row[skid_head];
+    wire [3:0]   head_unicast = head_row[255:252];
+    wire [3:0]   head_multicast = head_row[251:248];
+    wire [247:0] head_fields = head_row[247:0];
+
+    // Field bit b holds descriptor bit b + 2 from bit 18 up
     wire [207:0] unicast_data;
     wire [243:0] multicast_data;
     wire [11:0]  lane_slice;
@@ -38,13 +103,12 @@ module mqm_dispatch #(
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : fields
-            wire [63:0] desc = lane_desc[64*lane +: 64];
-            wire [46:0] payload = {desc[48:42], desc[41:34], desc[33:20], desc[17:0]};
-            wire [2:0]  fields_unused = {desc[63], desc[19:18]};
+            wire [61:0] field = head_fields[62*lane +: 62];
+            wire        type_unused = field[61];
 
-            assign lane_slice[3*lane +: 3] = desc[53:51];
-            assign unicast_data[52*lane +: 52] = {desc[50:49], desc[62:60], payload};
-            assign multicast_data[61*lane +: 61] = {desc[59:49], desc[62:60], payload};
+            assign lane_slice[3*lane +: 3] = field[51:49];
+            assign unicast_data[52*lane +: 52] = {field[48:47], field[60:58], field[46:0]};
+            assign multicast_data[61*lane +: 61] = {field[57:47], field[60:58], field[46:0]};
         end
     endgenerate
 
@@ -52,42 +116,47 @@ module mqm_dispatch #(
     // Unicast FIFOs and uc_ registers
     // ------------------------------------------------------------------
 
-    // Reads are certain here because the slice takes a unicast every cycle,
-    // so a FIFO needs room for eight writes less the two reads in flight.
-    wire [7:0] unicast_room;
+    // The slice takes a unicast every cycle, so a FIFO that holds any entry
+    // or takes one also gives one up in the same cycle.
+    localparam [4:0] UNICAST_LIMIT = UNICAST_DEPTH + 1;
+
+    wire [7:0] unicast_fits;
 
     genvar slice;
     generate
         for (slice = 0; slice < 8; slice = slice + 1) begin : unicast
             wire [3:0]  write_valid;
+            wire [2:0]  write_count;
             wire        head_valid;
             wire [51:0] head_data;
-            wire [4:0]  level;
+            wire [4:0]  count;
             wire        data_clk;
             reg  [51:0] data;
 
-            assign write_valid[0] = lane_unicast[0] & (lane_slice[2:0] == slice);
-            assign write_valid[1] = lane_unicast[1] & (lane_slice[5:3] == slice);
-            assign write_valid[2] = lane_unicast[2] & (lane_slice[8:6] == slice);
-            assign write_valid[3] = lane_unicast[3] & (lane_slice[11:9] == slice);
+            assign write_valid[0] = head_unicast[0] & (lane_slice[2:0] == slice);
+            assign write_valid[1] = head_unicast[1] & (lane_slice[5:3] == slice);
+            assign write_valid[2] = head_unicast[2] & (lane_slice[8:6] == slice);
+            assign write_valid[3] = head_unicast[3] & (lane_slice[11:9] == slice);
+            assign write_count = {2'b0, write_valid[0]} + {2'b0, write_valid[1]} + {2'b0, write_valid[2]} + {2'b0, write_valid[3]};
+
+            assign unicast_fits[slice] = (count + {2'b0, write_count}) <= UNICAST_LIMIT;
 
             mqm_lane_fifo #(
                 .WIDTH  (52),
                 .DEPTH  (UNICAST_DEPTH),
                 .BYPASS (1)
             ) u_fifo (
-                .clk         (clk),
-                .reset       (reset),
-                .test_mode   (test_mode),
-                .write_valid (write_valid),
-                .write_data  (unicast_data),
-                .pop         (1'b1),
-                .head_valid  (head_valid),
-                .head_data   (head_data),
-                .level       (level)
+                .clk          (clk),
+                .reset        (reset),
+                .test_mode    (test_mode),
+                .write_valid  (write_valid),
+                .write_enable (dispatch),
+                .write_data   (unicast_data),
+                .pop          (1'b1),
+                .head_valid   (head_valid),
+                .head_data    (head_data),
+                .count        (count)
             );
-
-            assign unicast_room[slice] = (level <= UNICAST_DEPTH - 5);
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -117,31 +186,34 @@ module mqm_dispatch #(
     // Multicast FIFO
     // ------------------------------------------------------------------
 
+    localparam [4:0] MULTICAST_LIMIT = MULTICAST_DEPTH;
+
     wire        multicast_head_valid;
     wire [60:0] multicast_head;
-    wire [4:0]  multicast_level;
+    wire [4:0]  multicast_count;
     wire        broadcast;
+
+    wire [2:0] multicast_writes = {2'b0, head_multicast[0]} + {2'b0, head_multicast[1]} + {2'b0, head_multicast[2]} + {2'b0, head_multicast[3]};
+    wire       multicast_fits = (multicast_count + {2'b0, multicast_writes}) <= MULTICAST_LIMIT;
 
     mqm_lane_fifo #(
         .WIDTH  (61),
         .DEPTH  (MULTICAST_DEPTH),
         .BYPASS (0)
     ) u_multicast_fifo (
-        .clk         (clk),
-        .reset       (reset),
-        .test_mode   (test_mode),
-        .write_valid (lane_accept),
-        .write_data  (multicast_data),
-        .pop         (broadcast),
-        .head_valid  (multicast_head_valid),
-        .head_data   (multicast_head),
-        .level       (multicast_level)
+        .clk          (clk),
+        .reset        (reset),
+        .test_mode    (test_mode),
+        .write_valid  (head_multicast),
+        .write_enable (dispatch),
+        .write_data   (multicast_data),
+        .pop          (broadcast),
+        .head_valid   (multicast_head_valid),
+        .head_data    (multicast_head),
+        .count        (multicast_count)
     );
 
-    // Broadcasts can stall, so this FIFO keeps room for eight writes
-    wire multicast_room = (multicast_level <= MULTICAST_DEPTH - 8);
-
-    assign dispatch_room = (&unicast_room) & multicast_room;
+    assign dispatch = (~skid_empty | input_any) & (&unicast_fits) & multicast_fits;
 
     // ------------------------------------------------------------------
     // Walk credits

@@ -231,17 +231,21 @@ module mqm_fanout_table (
                 wire issued_hit = issued_group[group] & issued_low[entry];
                 wire cleared_hit = cleared_group[group] & cleared_low[entry];
 
+                // A count is read only while its tag is counted, and the
+                // set that raises the flag writes it, so it takes no reset.
+                always @(posedge group_clk) begin
+                    if (set_hit) begin
+                        count <= set_value;
+                    end else begin
+                        count <= count - {5'b0, amount};
+                    end
+                end
+
                 always @(posedge group_clk) begin
                     if (reset) begin
-                        count <= 8'd0;
                         counted <= 1'b0;
                         pending_bit <= 1'b0;
                     end else begin
-                        if (set_hit) begin
-                            count <= set_value;
-                        end else begin
-                            count <= count - {5'b0, amount};
-                        end
                         counted <= set_hit | (counted & ~issued_hit);
                         pending_bit <= (|accept_hit) | (pending_bit & ~cleared_hit);
                     end

@@ -3,10 +3,6 @@
 // Four-write one-read FIFO with optional bypass
 // ---------------------------------------------------------------------
 
-// DEPTH must be 8, 12 or 16. Entry e sits in bank e % 4, so the j-th
-// write of a cycle always lands in bank (write_pointer + j) % 4 and each
-// bank needs one four-way write mux instead of one per entry.
-
 module mqm_lane_fifo #(
     parameter WIDTH  = 52,
     parameter DEPTH  = 12,
@@ -16,12 +12,17 @@ module mqm_lane_fifo #(
     input  wire               reset,
     input  wire               test_mode,
     input  wire [3:0]         write_valid,
+    input  wire               write_enable,
     input  wire [4*WIDTH-1:0] write_data,
     input  wire               pop,
     output wire               head_valid,
     output wire [WIDTH-1:0]   head_data,
-    output wire [4:0]         level
+    output reg  [4:0]         count
 );
+
+    // DEPTH is 4, 8, 12 or 16. Entry e sits in bank e % 4, so the j-th
+    // write of a cycle lands in bank (write_pointer + j) % 4 and each bank
+    // needs one four-way write mux instead of one for every entry.
 
     localparam integer LAST_ROW_NUMBER = DEPTH / 4 - 1;
     localparam integer LAST_ENTRY_NUMBER = DEPTH - 1;
@@ -31,7 +32,6 @@ module mqm_lane_fifo #(
 
     reg  [3:0] write_pointer;
     reg  [3:0] read_pointer;
-    reg  [4:0] count;
 
     // ------------------------------------------------------------------
     // Write compaction
@@ -41,7 +41,8 @@ module mqm_lane_fifo #(
     wire [1:0] prefix1 = {1'b0, write_valid[0]};
     wire [1:0] prefix2 = {1'b0, write_valid[0]} + {1'b0, write_valid[1]};
     wire [1:0] prefix3 = {1'b0, write_valid[0]} + {1'b0, write_valid[1]} + {1'b0, write_valid[2]};
-    wire [2:0] write_count = {2'b0, write_valid[0]} + {2'b0, write_valid[1]} + {2'b0, write_valid[2]} + {2'b0, write_valid[3]};
+    wire [2:0] valid_count = {2'b0, write_valid[0]} + {2'b0, write_valid[1]} + {2'b0, write_valid[2]} + {2'b0, write_valid[3]};
+    wire [2:0] write_count = write_enable ? valid_count : 3'd0;
 
     wire [1:0] bank0 = write_pointer[1:0] + prefix0;
     wire [1:0] bank1 = write_pointer[1:0] + prefix1;
@@ -94,7 +95,7 @@ module mqm_lane_fifo #(
             localparam integer ROW_NUMBER = entry / 4;
             localparam [1:0]   ROW = ROW_NUMBER[1:0];
 
-            wire             entry_write = bank_write[BANK] & (bank_row[BANK] == ROW);
+            wire             entry_write = write_enable & bank_write[BANK] & (bank_row[BANK] == ROW);
             wire             entry_clk;
             reg  [WIDTH-1:0] data;
 
@@ -118,7 +119,17 @@ module mqm_lane_fifo #(
     // ------------------------------------------------------------------
 
     wire             empty = (count == 5'd0);
-    wire [WIDTH-1:0] stored_head = stored[read_pointer*WIDTH +: WIDTH];
+    reg  [WIDTH-1:0] stored_head;
+    integer          slot;
+
+    always @* begin
+        stored_head = {WIDTH{1'b0}};
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+            if (read_pointer == slot[3:0]) begin
+                stored_head = stored_head | stored[slot*WIDTH +: WIDTH];
+            end
+        end
+    end
 
     // A bypassed write is also stored and then read past in the same cycle,
     // which keeps the write positions independent of pop.
@@ -129,7 +140,7 @@ module mqm_lane_fifo #(
                                            write_valid[2] ? write_data[2*WIDTH +: WIDTH] :
                                                             write_data[3*WIDTH +: WIDTH];
 
-            assign head_valid = ~empty | (|write_valid);
+            assign head_valid = ~empty | (write_enable & (|write_valid));
             assign head_data = empty ? first_write : stored_head;
         end else begin : without_bypass
             assign head_valid = ~empty;
@@ -138,8 +149,6 @@ module mqm_lane_fifo #(
     endgenerate
 
     wire take = head_valid & pop;
-
-    assign level = count + {2'b0, write_count};
 
     // ------------------------------------------------------------------
     // Pointers
@@ -154,7 +163,7 @@ module mqm_lane_fifo #(
 
     mqm_clock_gate u_control_gate (
         .clk       (clk),
-        .enable    (reset | ~empty | (|write_valid)),
+        .enable    (reset | ~empty | (write_enable & (|write_valid))),
         .test_mode (test_mode),
         .gclk      (control_clk)
     );

@@ -140,7 +140,7 @@ module mqm_top (
     wire         core_ready;
     wire         dispatch_room;
     wire [255:0] pending;
-    wire [255:0] lane_desc;
+    wire [247:0] lane_fields;
     wire [3:0]   lane_unicast;
     wire [3:0]   lane_accept;
     wire [31:0]  lane_tag;
@@ -161,7 +161,7 @@ module mqm_top (
         .core_ready     (core_ready),
         .dispatch_room  (dispatch_room),
         .pending        (pending),
-        .lane_desc      (lane_desc),
+        .lane_fields    (lane_fields),
         .lane_unicast   (lane_unicast),
         .lane_accept    (lane_accept),
         .lane_tag       (lane_tag),
@@ -174,7 +174,8 @@ module mqm_top (
         .test_mode       (test_mode),
         .lane_unicast    (lane_unicast),
         .lane_accept     (lane_accept),
-        .lane_desc       (lane_desc),
+        .lane_fields     (lane_fields),
+        .admitting       (|adm_ready),
         .hold            (hold),
         .slice_mc_credit (slice_mc_credit),
         .dispatch_room   (dispatch_room),
@@ -218,8 +219,6 @@ module mqm_top (
     // Dequeue and response
     // ------------------------------------------------------------------
 
-    wire [7:0] credit_return;
-
     mqm_dequeue_route u_dequeue_route (
         .clk           (clk),
         .reset         (dequeue_reset),
@@ -229,7 +228,6 @@ module mqm_top (
         .eg_deq_tag    (eg_deq_tag),
         .eg_deq_ready  (eg_deq_ready),
         .core_ready    (core_ready),
-        .credit_return (credit_return),
         .deq_valid     (deq_valid),
         .deq_queue     (deq_queue),
         .deq_tag       (deq_tag)
@@ -248,7 +246,6 @@ module mqm_top (
         .eg_rsp_desc       (eg_rsp_desc),
         .eg_rsp_tag        (eg_rsp_tag),
         .eg_rsp_empty      (eg_rsp_empty),
-        .credit_return     (credit_return),
         .copy_valid        (copy_valid),
         .copy_tag          (copy_tag)
     );
