@@ -21,7 +21,7 @@ RESULTS   := $(ORFS_DIR)/results/asap7/$(DESIGN_NICKNAME)/base
 REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan place report clean help
+.PHONY: all synth floorplan place report clean help check-floorplan check-floorplan-cases
 .DEFAULT_GOAL := help
 
 help:
@@ -123,6 +123,42 @@ $(REPORT_STAMP): | $(PLACE_STAMP)
 	    OPENROAD_EXE=$$(command -v openroad) STAGE=3_place IMAGE=$(LEVEL_DIR)/$(LEVEL)_place.png
 	cat $(REPORTS)/place_summary.rpt
 	touch $@
+
+# =====================================================================
+# Floorplan check
+# =====================================================================
+
+CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# The check holds the placed slice, so it places the slice first.
+check-floorplan:
+	$(MAKE) LEVEL=mqm_slice THREADS=$(THREADS) place
+	@CHECK_DEF=$(abspath $(BUILD))/mqm_slice/orfs/results/asap7/mqm_slice/base/3_place.def \
+	CHECK_CONFIG=flow/mqm_slice/config.mk CHECK_TOP_CONFIG=flow/mqm_top/config.mk \
+	    $(CHECK) > $(LEVEL_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)' $(LEVEL_DIR)/check_floorplan.log; exit $$status
+
+# Each bad input must fail the check that its name gives, and print
+# a FAIL line for it.
+check-floorplan-cases:
+	@passed=0; failed=0; \
+	for case in tests/cases/check_floorplan_*.def; do \
+	    name=$$(basename $$case .def); check=$${name#check_floorplan_}; \
+	    config=tests/cases/$$name.mk; [ -f $$config ] || config=flow/mqm_slice/config.mk; \
+	    CHECK_ONLY=$$check CHECK_DEF=$$case CHECK_CONFIG=$$config CHECK_TOP_CONFIG=flow/mqm_top/config.mk \
+	        $(CHECK) > $(LEVEL_DIR)/$$name.log 2>&1; status=$$?; \
+	    line=$$(grep "^FAIL  $$check " $(LEVEL_DIR)/$$name.log); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	        passed=$$((passed + 1)); echo "ok    $$name: $$line"; \
+	    else \
+	        failed=$$((failed + 1)); echo "miss  $$name: exit $$status, no FAIL line for $$check"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# =====================================================================
+# Everything
+# =====================================================================
 
 all:
 	$(MAKE) LEVEL=mqm_slice THREADS=$(THREADS) report

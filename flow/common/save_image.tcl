@@ -10,6 +10,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(STAGE).def
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 900 $::env(IMAGE)
+# Rows, tracks, supply straps and taps hide the cells at this scale.
+save_image -width 900 \
+    -display_option {Rows/* false} \
+    -display_option {Tracks/* false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $::env(IMAGE)
