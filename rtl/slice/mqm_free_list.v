@@ -181,6 +181,8 @@ module mqm_free_list #(
 
             wire [63:0] set_mask   = freed_here ? (64'd1 << freed_node[5:0]) : 64'd0;
             wire [63:0] clear_mask = claim_here ? (64'd1 << claim_node[5:0]) : 64'd0;
+            wire [6:0]  count_up   = count + 7'd1;
+            wire [6:0]  count_down = count - 7'd1;
 
             mqm_clock_gate u_gate (
                 .clk       (clk),
@@ -194,8 +196,12 @@ module mqm_free_list #(
                     word  <= FREE;
                     count <= FREE_COUNT;
                 end else begin
-                    word  <= (word | set_mask) & ~clear_mask & USED;
-                    count <= count + {6'd0, freed_here} - {6'd0, claim_here};
+                    word <= (word | set_mask) & ~clear_mask & USED;
+                    if (freed_here && !claim_here) begin
+                        count <= count_up;
+                    end else if (claim_here && !freed_here) begin
+                        count <= count_down;
+                    end
                 end
             end
 

@@ -3,7 +3,9 @@
 // Multicast group lookup, node reservation and credits
 // ---------------------------------------------------------------------
 
-module mqm_lookup (
+module mqm_lookup #(
+    parameter NODES = 1024
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
@@ -18,7 +20,8 @@ module mqm_lookup (
     output wire         head_write,
     output wire [7:0]   head_address,
     input  wire [127:0] head_data,
-    input  wire [10:0]  free_count,
+    input  wire         node_allocate,
+    input  wire         node_freed,
     input  wire         replica_append,
     output wire         spare_nonzero,
     input  wire         walk_full,
@@ -36,7 +39,7 @@ module mqm_lookup (
     reg  [2:0]  lookup_lane;
     reg  [2:0]  lookup_class;
     reg  [46:0] lookup_payload;
-    reg  [10:0] reserved_count;
+    reg  [10:0] spare_count;
     reg  [3:0]  credit_pending;
 
     wire lookup_clk;
@@ -71,19 +74,27 @@ module mqm_lookup (
     wire [4:0]  head_count = head[15:11];
     wire [10:0] head_start = head[10:0];
 
-    // Nodes not yet promised to accepted multicasts
-    wire [10:0] spare      = free_count - reserved_count;
-    wire        spare_low  = spare < 11'd64;
-    wire        fits       = spare >= {6'd0, head_count} + 11'd64 && !walk_full;
-    wire        replicas   = head_count != 5'd0;
+    wire spare_low = spare_count < 11'd64;
+    wire fits      = spare_count >= {6'd0, head_count} + 11'd64 && !walk_full;
+    wire replicas  = head_count != 5'd0;
 
-    assign spare_nonzero = spare != 11'd0;
+    assign spare_nonzero = spare_count != 11'd0;
     assign walk_push     = lookup_valid && replicas && fits;
     assign drop          = lookup_valid && replicas && !fits;
     assign walk_entry    = {head_count, head_start, lookup_class, lookup_payload};
 
-    wire [10:0] reserved_add  = walk_push ? {6'd0, head_count} : 11'd0;
-    wire [10:0] reserved_next = reserved_count + reserved_add - {10'd0, replica_append};
+    // Free nodes not promised to accepted multicasts. A replica append
+    // takes a node that its lookup already reserved, so only unicast
+    // appends count here.
+    wire        unicast_allocate = node_allocate && !replica_append;
+    wire [10:0] spare_kept       = spare_count + {10'd0, node_freed} - {10'd0, unicast_allocate};
+
+    // The count arrives late from the head memory, so the five low bits
+    // are subtracted on their own and the borrow picks the upper bits.
+    wire [5:0]  low_promised   = {1'b0, spare_kept[4:0]} - {1'b0, head_count};
+    wire [5:0]  high_lowered   = spare_kept[10:5] - 6'd1;
+    wire [10:0] spare_promised = {low_promised[5] ? high_lowered : spare_kept[10:5], low_promised[4:0]};
+    wire [10:0] spare_next     = walk_push ? spare_promised : spare_kept;
 
     // -----------------------------------------------------------------
     // Credits
@@ -101,14 +112,14 @@ module mqm_lookup (
     always @(posedge clk) begin
         if (!rst_n) begin
             lookup_valid   <= 1'b0;
-            reserved_count <= 11'd0;
+            spare_count    <= NODES - 32;
             credit_pending <= 4'd0;
             cnt_count      <= 5'd0;
             mc_credit      <= 1'b0;
             uc_node_low    <= 1'b0;
         end else begin
             lookup_valid   <= request_valid;
-            reserved_count <= reserved_next;
+            spare_count    <= spare_next;
             credit_pending <= credit_total - {3'd0, credit_send};
             mc_credit      <= credit_send;
             uc_node_low    <= spare_low;

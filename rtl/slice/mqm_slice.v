@@ -73,6 +73,7 @@ module mqm_slice #(
     reg [2:0]  mc_class_q;
     reg [46:0] mc_payload_q;
     reg [4:0]  deq_queue_q;
+    reg [31:0] deq_select_q;
     reg [5:0]  deq_tag_q;
     reg        cfg_write_q;
     reg [11:0] cfg_addr_q;
@@ -141,9 +142,12 @@ module mqm_slice #(
         mc_payload_q <= mc_payload;
     end
 
+    // The queue is also kept one-hot, to select the head and depth with a
+    // light load on each register
     always @(posedge deq_clk) begin
-        deq_queue_q <= deq_queue;
-        deq_tag_q   <= deq_tag;
+        deq_queue_q  <= deq_queue;
+        deq_select_q <= 32'd1 << deq_queue;
+        deq_tag_q    <= deq_tag;
     end
 
     // The request fields are held until cfg_done, so they load only with
@@ -275,20 +279,20 @@ module mqm_slice #(
     );
 
     mqm_queue_state u_queue_state (
-        .clk           (root_clk),
-        .rst_n         (rst_n),
-        .test_mode     (test_mode),
-        .append_valid  (append_valid),
-        .append_queue  (append_queue),
-        .append_node   (free_node),
-        .append_tail   (append_tail),
-        .dequeue_valid (deq_valid_q),
-        .dequeue_queue (deq_queue_q),
-        .dequeue_head  (queue_head),
-        .dequeue_ready (queue_ready),
-        .head_write    (head_write),
-        .head_queue    (head_queue),
-        .head_value    (head_value)
+        .clk            (root_clk),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .append_valid   (append_valid),
+        .append_queue   (append_queue),
+        .append_node    (free_node),
+        .append_tail    (append_tail),
+        .dequeue_valid  (deq_valid_q),
+        .dequeue_select (deq_select_q),
+        .dequeue_head   (queue_head),
+        .dequeue_ready  (queue_ready),
+        .head_write     (head_write),
+        .head_queue     (head_queue),
+        .head_value     (head_value)
     );
 
     mqm_dequeue u_dequeue (
@@ -326,7 +330,9 @@ module mqm_slice #(
         .write_data   (append_data)
     );
 
-    mqm_lookup u_lookup (
+    mqm_lookup #(
+        .NODES (NODES)
+    ) u_lookup (
         .clk             (root_clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
@@ -341,7 +347,8 @@ module mqm_slice #(
         .head_write      (head_write_enable),
         .head_address    (head_address),
         .head_data       (head_read_data),
-        .free_count      (free_count),
+        .node_allocate   (append_valid),
+        .node_freed      (freed_valid),
         .replica_append  (replica_append),
         .spare_nonzero   (spare_nonzero),
         .walk_full       (walk_full),

@@ -29,7 +29,7 @@ module mqm_walker (
     wire [46:0] walk_payload = walk_entry[46:0];
 
     reg         fetch_started;
-    reg  [11:0] fetch_record;
+    reg  [8:0]  fetch_word;
     reg  [4:0]  fetch_remaining;
 
     reg  [1:0]  segment_count;
@@ -58,7 +58,7 @@ module mqm_walker (
     // =================================================================
 
     // Record r of the list is byte r[2:0] of word r[10:3] in memory r[11]
-    wire [11:0] record    = fetch_started ? fetch_record : {walk_start, 1'b0};
+    wire [11:0] record    = fetch_started ? {fetch_word, 3'd0} : {walk_start, 1'b0};
     wire [4:0]  remaining = fetch_started ? fetch_remaining : walk_count;
     wire [3:0]  word_room = 4'd8 - {1'b0, record[2:0]};
     wire        walk_last = remaining <= {1'b0, word_room};
@@ -121,12 +121,43 @@ module mqm_walker (
     // Candidate: next replica, one record a cycle
     // =================================================================
 
-    wire [63:0] head_word    = segment_words[64 * read_index +: 64];
-    wire [2:0]  head_first   = segment_first[3 * read_index +: 3];
-    wire [2:0]  head_last    = segment_last[3 * read_index +: 3];
-    wire [2:0]  head_class   = segment_class[3 * read_index +: 3];
-    wire [46:0] head_payload = segment_payload[47 * read_index +: 47];
-    wire        head_ready   = segment_count != 2'd0 && filled[read_index];
+    reg  [63:0] head_word;
+    reg  [2:0]  head_first;
+    reg  [2:0]  head_last;
+    reg  [2:0]  head_class;
+    reg  [46:0] head_payload;
+    reg         head_filled;
+
+    always @* begin
+        case (read_index)
+            2'd0: begin
+                head_word    = segment_words[63:0];
+                head_first   = segment_first[2:0];
+                head_last    = segment_last[2:0];
+                head_class   = segment_class[2:0];
+                head_payload = segment_payload[46:0];
+                head_filled  = filled[0];
+            end
+            2'd1: begin
+                head_word    = segment_words[127:64];
+                head_first   = segment_first[5:3];
+                head_last    = segment_last[5:3];
+                head_class   = segment_class[5:3];
+                head_payload = segment_payload[93:47];
+                head_filled  = filled[1];
+            end
+            default: begin
+                head_word    = segment_words[191:128];
+                head_first   = segment_first[8:6];
+                head_last    = segment_last[8:6];
+                head_class   = segment_class[8:6];
+                head_payload = segment_payload[140:94];
+                head_filled  = filled[2];
+            end
+        endcase
+    end
+
+    wire head_ready = segment_count != 2'd0 && head_filled;
 
     wire [2:0] byte_index  = head_started ? byte_pointer : head_first;
     wire [7:0] head_record = head_word[8 * byte_index +: 8];
@@ -187,7 +218,7 @@ module mqm_walker (
             // Fetch position
             if (issue) begin
                 fetch_started   <= !walk_last;
-                fetch_record    <= {record[11:3] + 9'd1, 3'd0};
+                fetch_word      <= record[11:3] + 9'd1;
                 fetch_remaining <= remaining - {1'b0, word_room};
                 write_index     <= next_index(write_index);
             end
