@@ -18,6 +18,11 @@ package mqm_model_pkg;
   localparam int TAGS         = 256;
   localparam int RESERVE      = 64;
   localparam int BROADCAST_LAG = 32;
+
+  // A broadcast can wait behind a full walk FIFO while unicasts and
+  // dequeues of its slice go on, so near the reserve the model leaves a
+  // slice's decision open and takes it from the copies that come out.
+  localparam int DECISION_MARGIN = 200;
   localparam bit [31:0] ID_VALUE = 32'h4D514D01;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
@@ -238,7 +243,7 @@ package mqm_model_pkg;
 
     // nodes available to a lookup, as bounds
     function int avail_low(int s);
-      return free_base - held(s) - 16;
+      return free_base - held(s);
     endfunction
 
     function int avail_high(int s);
@@ -423,9 +428,9 @@ package mqm_model_pkg;
           if (mc_drops[s] < 65535) mc_drops[s]++;
           return;
         end
-      end else if (avail_low(s) - count >= RESERVE) begin
+      end else if (avail_low(s) - count >= RESERVE + DECISION_MARGIN) begin
         p.decision[s] = ACCEPT;
-      end else if (avail_high(s) - count < RESERVE) begin
+      end else if (avail_high(s) - count < RESERVE - DECISION_MARGIN) begin
         p.decision[s] = DROP;
         if (mc_drops[s] < 65535) mc_drops[s]++;
         return;

@@ -151,6 +151,9 @@ module mqm_tb;
   bit       want_axi_rst_n  = 1'b0;
   bit [1:0] want_pipe_id    = 2'b10;
 
+  // cycles from rst_n falling until the core has surely stopped
+  localparam int RESET_REACH = 8;
+
   longint rst_fall  = 0;
   longint rst_rise  = -1;
   longint axi_fall  = 0;
@@ -232,6 +235,7 @@ module mqm_tb;
     rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(rand32());
     model = new();
+    model.pipe_id = want_pipe_id;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
@@ -290,6 +294,7 @@ module mqm_tb;
       if (!want_rst_n) begin
         rst_fall = cyc;
         wiped    = 1'b0;
+        clear_bench_state();
       end else begin
         rst_rise = cyc;
       end
@@ -309,7 +314,7 @@ module mqm_tb;
   // The synchronizer lets the core run for a few cycles after rst_n
   // falls, so the model is cleared once the reset has surely arrived.
   function automatic void track_resets();
-    if (!rst_n && !wiped && cyc >= rst_fall + 4) begin
+    if (!rst_n && !wiped && cyc >= rst_fall + RESET_REACH) begin
       model.core_reset();
       clear_bench_state();
       wiped = 1'b1;
@@ -321,7 +326,7 @@ module mqm_tb;
   endfunction
 
   function automatic bit core_held();
-    return !rst_n && cyc >= rst_fall + 4;
+    return !rst_n && cyc >= rst_fall + RESET_REACH;
   endfunction
 
   function automatic bit core_closed();
@@ -664,7 +669,7 @@ module mqm_tb;
       int s = q / 32;
       if (dropped) void'(model.admit_uc_dropped(d));
       else         void'(model.admit_uc(d));
-      if (uc_backlog[s] == 0 && last_uc[s] < cyc - 1 && !core_held()) begin
+      if (uc_backlog[s] == 0 && last_uc[s] < cyc - 1 && rst_n) begin
         event_due_t due;
         due.due         = cyc + 4;
         due.slice       = s;
@@ -820,7 +825,7 @@ module mqm_tb;
         deq_request r;
         model.deq_accept(lane, deq_current.tag[4 * lane +: 4], q);
         r = model.requests[q][model.requests[q].size() - 1];
-        if (idle_before && !slices_taken[s] && !core_held()) begin
+        if (idle_before && !slices_taken[s] && rst_n) begin
           r.exact = 1'b1;
           exact_deq.push_back(r);
         end
@@ -1297,6 +1302,14 @@ module mqm_tb;
     end
   endfunction
 
+  // Bytes of a replica word that were never written are written as zero
+  // with the list, so that the whole word can be read back.
+  function automatic void fill_unwritten(int s, int word, inout bit [3:0] strb);
+    for (int b = 0; b < 4; b++) begin
+      if (!model.rec_known[s][4 * word + b] && model.rec_busy[s][4 * word + b] == 0) strb[b] = 1'b1;
+    end
+  endfunction
+
   // records of a list, then its head
   function automatic void program_list(int s, int g, int start, bit [7:0] recs [$]);
     int first = 2 * start;
@@ -1312,6 +1325,7 @@ module mqm_tb;
         strb[b] = 1'b1;
         i++;
       end
+      fill_unwritten(s, word, strb);
       void'(axi_push(1'b1, slice_base(s) + 18'h2000 + 18'(4 * word), data, strb, CHECK_MODEL, 0));
     end
     void'(axi_push(1'b1, slice_base(s) + 18'(4 * g), {16'h0, count, 11'(start)}, 4'b0011, CHECK_MODEL, 0));
@@ -1376,6 +1390,7 @@ module mqm_tb;
   // =====================================================================
 
   task automatic run_test();
+    if (test_name == "all_groups" && watchdog == 40000) watchdog = 120000;
     case (test_name)
       "workload":     test_workload();
       "resets":       test_resets();
