@@ -86,8 +86,8 @@ set_output_delay {*}$core -min 0   $scan_out
 set axi [at_mean_arrival axi_clk]
 
 # AXI4-Lite, north
-set axi_in  [get_ports -filter "direction == input" axi_*]
-set axi_out [get_ports -filter "direction == output" axi_*]
+set axi_in  [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi_phase}]
 set_input_delay  {*}$axi -max 1180 $axi_in
 set_input_delay  {*}$axi -min 0    $axi_in
 set_output_delay {*}$axi -max 1180 $axi_out

@@ -54,7 +54,7 @@ set_output_delay {*}$shift -max 5000 $scan_out
 set_output_delay {*}$shift -min 0    $scan_out
 
 # Functional ports, held by the tester while the chains shift
-set other_in  [get_ports -filter "direction == input" {pipe_id* adm_* eg_* axi_*}]
+set other_in  [get_ports -filter "direction == input" {pipe_id* adm_* eg_* axi_aw* axi_w* axi_b* axi_ar* axi_rready}]
 set other_out [get_ports -filter "direction == output" {adm_* eg_* rel_* axi_*}]
 set_input_delay  {*}$shift -max 5000 $other_in
 set_input_delay  {*}$shift -min 0    $other_in
