@@ -6,11 +6,16 @@
 # The flops are ordered along a serpentine over 4 um vertical strips
 # and cut into SCAN_CHAINS chains of equal length, so each chain keeps
 # to one part of the core. SDFH has QN only, so every stage inverts
-# the shifted data.
+# the shifted data. A level whose chains start above port 0 names the
+# first in SCAN_FIRST_CHAIN.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set chains $::env(SCAN_CHAINS)
+set port_offset 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+    set port_offset $::env(SCAN_FIRST_CHAIN)
+}
 set strip  [expr {round(4.0 * $dbu)}]
 set core_x [[$block getCoreArea] xMin]
 
@@ -83,14 +88,15 @@ set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {($chain + 1) * $flop_count / $chains}]
 
-    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port [expr {$port_offset + $chain}]
+    set scan_in  [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-        utl::error FLW 921 "no scan_in\[$chain\] or scan_out\[$chain\] port"
+        utl::error FLW 921 "no scan_in\[$port\] or scan_out\[$port\] port"
     }
     set shift_net [$scan_in getNet]
     if {$shift_net eq "NULL"} {
-        set shift_net [odb::dbNet_create $block "scan_in_$chain"]
+        set shift_net [odb::dbNet_create $block "scan_in_$port"]
         $scan_in connect $shift_net
     }
 
@@ -98,7 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set inst [lindex $ordered $index 3]
         [$inst findITerm SI] connect $shift_net
         set shift_net [output_net $inst]
-        puts $listing "$chain [$inst getName]"
+        puts $listing "$port [$inst getName]"
     }
 
     set held [$scan_out getNet]
@@ -108,7 +114,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         drop_unloaded $held
     }
 
-    utl::info FLW 922 "scan chain $chain: [expr {$last - $first}] flops"
+    utl::info FLW 922 "scan chain $port: [expr {$last - $first}] flops"
     set first $last
 }
 close $listing
