@@ -28,9 +28,11 @@ export SYNTH_BLACKBOXES =
 # Floorplan
 # =====================================================================
 
-# 98.28 x 176.58 um die (1:1.80), core inset by 1.08 um on each side
-export DIE_AREA  = 0 0 98.28 176.58
-export CORE_AREA = 1.08 1.08 97.20 175.50
+# The core holds 48% standard cells and macros, taken from the first
+# full placement (2,739 um2 of cells and taps, 5,056 um2 of macros).
+# 96.66 x 173.88 um die (1:1.80), core inset by 1.08 um on each side.
+export DIE_AREA  = 0 0 96.66 173.88
+export CORE_AREA = 1.08 1.08 95.58 172.80
 
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
