@@ -20,7 +20,7 @@ export CORNERS      = slow fast
 MACRO_NAMES = fakeregfile_128x64 fakeram_256x128 fakeram_256x64
 MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-export ADDITIONAL_LEFS += $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # The macros have a typical view only, and their Liberty goes last.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
