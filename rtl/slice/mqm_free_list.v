@@ -72,6 +72,9 @@ module mqm_free_list #(
         end
     endfunction
 
+    // Every queue holds one node as its empty tail from reset on
+    localparam integer FREE_AT_RESET = NODES - 32;
+
     integer index;
     integer slot;
 
@@ -227,7 +230,7 @@ module mqm_free_list #(
         if (!rst_n) begin
             pool_valid   <= 4'd0;
             search_group <= 4'd0;
-            free_count   <= NODES - 32;
+            free_count   <= FREE_AT_RESET[10:0];
         end else begin
             search_group <= next_group;
             free_count   <= free_count + {10'd0, freed_valid} - {10'd0, allocate};

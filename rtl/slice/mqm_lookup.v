@@ -36,6 +36,9 @@ module mqm_lookup #(
     output wire         busy
 );
 
+    // Every queue holds one node as its empty tail from reset on
+    localparam integer FREE_AT_RESET = NODES - 32;
+
     reg  [2:0]  lookup_lane;
     reg  [2:0]  lookup_class;
     reg  [46:0] lookup_payload;
@@ -112,7 +115,7 @@ module mqm_lookup #(
     always @(posedge clk) begin
         if (!rst_n) begin
             lookup_valid   <= 1'b0;
-            spare_count    <= NODES - 32;
+            spare_count    <= FREE_AT_RESET[10:0];
             credit_pending <= 4'd0;
             cnt_count      <= 5'd0;
             mc_credit      <= 1'b0;
@@ -123,12 +126,10 @@ module mqm_lookup #(
             credit_pending <= credit_total - {3'd0, credit_send};
             mc_credit      <= credit_send;
             uc_node_low    <= spare_low;
-            if (lookup_valid) begin
-                cnt_count <= walk_push ? head_count : 5'd0;
-            end
+            cnt_count      <= walk_push ? head_count : 5'd0;
         end
     end
 
-    assign busy = lookup_valid || mc_credit || credit_pending != 4'd0 || spare_low != uc_node_low;
+    assign busy = lookup_valid || mc_credit || cnt_count != 5'd0 || credit_pending != 4'd0 || spare_low != uc_node_low;
 
 endmodule
