@@ -17,6 +17,7 @@ module mqm_admission (
     input  wire [255:0] pending,
     output wire [247:0] lane_fields,
     output wire [3:0]   lane_unicast,
+    output wire [3:0]   lane_multicast,
     output wire [3:0]   lane_accept,
     output wire [31:0]  lane_tag,
     output reg  [15:0]  tag_errors
@@ -66,7 +67,6 @@ module mqm_admission (
     // Classification and tag check
     // ------------------------------------------------------------------
 
-    wire [3:0] lane_multicast;
     wire [3:0] tag_pending;
 
     generate

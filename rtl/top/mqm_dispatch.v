@@ -11,6 +11,7 @@ module mqm_dispatch #(
     input  wire         reset,
     input  wire         test_mode,
     input  wire [3:0]   lane_unicast,
+    input  wire [3:0]   lane_multicast,
     input  wire [3:0]   lane_accept,
     input  wire [247:0] lane_fields,
     input  wire         admitting,
@@ -37,7 +38,11 @@ module mqm_dispatch #(
     // its share. The two skid rows stand in for headroom in each of the
     // nine FIFOs, which the stale ready would otherwise need.
     wire [255:0] input_row = {lane_unicast, lane_accept, lane_fields};
-    wire         input_any = |{lane_unicast, lane_accept};
+
+    // The input row is counted and fitted with its multicasts before the
+    // tag check, which keeps the check off the dispatch path. A row of
+    // dropped multicasts only passes through empty.
+    wire         input_any = |{lane_unicast, lane_multicast};
 
     reg  [1:0]   skid_count;
     reg          skid_head;
@@ -193,7 +198,8 @@ module mqm_dispatch #(
     wire [4:0]  multicast_count;
     wire        broadcast;
 
-    wire [2:0] multicast_writes = {2'b0, head_multicast[0]} + {2'b0, head_multicast[1]} + {2'b0, head_multicast[2]} + {2'b0, head_multicast[3]};
+    wire [3:0] fit_multicast = skid_empty ? lane_multicast : head_multicast;
+    wire [2:0] multicast_writes = {2'b0, fit_multicast[0]} + {2'b0, fit_multicast[1]} + {2'b0, fit_multicast[2]} + {2'b0, fit_multicast[3]};
     wire       multicast_fits = (multicast_count + {2'b0, multicast_writes}) <= MULTICAST_LIMIT;
 
     mqm_lane_fifo #(

@@ -31,13 +31,17 @@ module mqm_enqueue_events (
 
             mqm_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (slice_enq_valid[slice]),
+                .enable    (reset | slice_enq_valid[slice]),
                 .test_mode (test_mode),
                 .gclk      (queue_clk)
             );
 
             always @(posedge queue_clk) begin
-                queue <= slice_enq_queue[5*slice +: 5];
+                if (reset) begin
+                    queue <= 5'd0;
+                end else begin
+                    queue <= slice_enq_queue[5*slice +: 5];
+                end
             end
 
             assign eg_enq_queue[5*slice +: 5] = queue;

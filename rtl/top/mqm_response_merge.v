@@ -132,15 +132,20 @@ module mqm_response_merge (
             wire        lane_clk;
             reg  [63:0] data;
 
+            // The port registers are reset too, so no output is unknown
             mqm_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (|lane_select[8*out +: 8]),
+                .enable    (reset | (|lane_select[8*out +: 8])),
                 .test_mode (test_mode),
                 .gclk      (lane_clk)
             );
 
             always @(posedge lane_clk) begin
-                data <= {empty, tag, fields};
+                if (reset) begin
+                    data <= 64'd0;
+                end else begin
+                    data <= {empty, tag, fields};
+                end
             end
 
             assign eg_rsp_desc[64*out +: 64] = {data[56:53], 5'd0, data[52:18], 2'b00, data[17:0]};

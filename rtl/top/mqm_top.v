@@ -142,6 +142,7 @@ module mqm_top (
     wire [255:0] pending;
     wire [247:0] lane_fields;
     wire [3:0]   lane_unicast;
+    wire [3:0]   lane_multicast;
     wire [3:0]   lane_accept;
     wire [31:0]  lane_tag;
     wire [15:0]  tag_errors;
@@ -163,6 +164,7 @@ module mqm_top (
         .pending        (pending),
         .lane_fields    (lane_fields),
         .lane_unicast   (lane_unicast),
+        .lane_multicast (lane_multicast),
         .lane_accept    (lane_accept),
         .lane_tag       (lane_tag),
         .tag_errors     (tag_errors)
@@ -173,6 +175,7 @@ module mqm_top (
         .reset           (dispatch_reset),
         .test_mode       (test_mode),
         .lane_unicast    (lane_unicast),
+        .lane_multicast  (lane_multicast),
         .lane_accept     (lane_accept),
         .lane_fields     (lane_fields),
         .admitting       (|adm_ready),
