@@ -64,6 +64,11 @@ export IO_PLACER_V          = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY        = 0.55
 
+# Slice registers on the top's ideal clock in every timed placement step
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/slice_latency.tcl
+export PRE_RESIZE_TCL       = $(TOP_FLOW_DIR)/slice_latency.tcl
+export PLACE_TIMING_TCL     = $(TOP_FLOW_DIR)/slice_latency.tcl
+
 # The top's own chains are 32 to 35 of the 36 scan ports.
 export SCAN_CHAINS      = 4
 export SCAN_FIRST_CHAIN = 32

@@ -190,6 +190,10 @@ set delay_per_ff        2.0
 set slew_per_ff         3.0
 set load_index          {1 4 16 64}
 
+# The views are those of the functional mode, where the scan inputs and
+# test_mode are held by case analysis and check nothing.
+set test_inputs {scan_in scan_en test_mode}
+
 set corner_data {
   slow { scale 1.0 process 1 temperature 100 voltage 0.63 condition PVT_0P63V_100C }
   fast { scale 0.5 process 1 temperature 0   voltage 0.77 condition PVT_0P77V_0C }
@@ -270,6 +274,16 @@ foreach corner $corners {
     if {$name eq "clk"} {
       puts $lib "      clock : true ;"
       puts $lib "      capacitance : 1.0 ;"
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        puts $lib "      timing () \{"
+        puts $lib "        timing_sense : positive_unate ;"
+        puts $lib "        timing_type : $type ;"
+        puts $lib "        cell_rise (scalar) \{ values (\"[format %.1f [expr {$scale * $insertion_ps}]]\") ; \}"
+        puts $lib "        cell_fall (scalar) \{ values (\"[format %.1f [expr {$scale * $insertion_ps}]]\") ; \}"
+        puts $lib "      \}"
+      }
+    } elseif {$direction eq "input" && $name in $test_inputs} {
+      puts $lib "      capacitance : 0.6 ;"
     } elseif {$direction eq "input"} {
       puts $lib "      capacitance : 0.6 ;"
       foreach {type value} [list setup_rising $setup hold_rising $hold] {
