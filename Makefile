@@ -36,7 +36,8 @@ help:
 
 # A stage is redone when its key changes. The key hashes the previous
 # stage's key, the values of the stage's variables and the content of
-# every project file they name, so file dates play no part.
+# every project file they name, so file dates play no part. A stage
+# that runs drops the stamps of the stages after it.
 KEYS := $(LEVEL_DIR)/keys
 $(shell mkdir -p $(STAMPS) $(KEYS))
 
@@ -95,14 +96,14 @@ place:     $(PLACE_STAMP)
 report:    $(REPORT_STAMP)
 
 $(SYNTH_STAMP):
-	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
+	rm -rf $(SYNTH_DIR) $(STAMPS)/*
 	mkdir -p $(SYNTH_DIR)
 	$(call run_synthesis,$(SYNTH_DIR))
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
-	rm -rf $(ORFS_DIR) $(STAMPS)/floorplan.*
+	rm -rf $(ORFS_DIR) $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/report.*
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
@@ -111,7 +112,7 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(RESULTS)/3_* $(STAMPS)/place.*
+	rm -f $(RESULTS)/3_* $(STAMPS)/place.* $(STAMPS)/report.*
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_write_def
 	touch $@
@@ -130,9 +131,9 @@ $(REPORT_STAMP): | $(PLACE_STAMP)
 
 CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-# The check holds the placed slice, so it places the slice first.
-check-floorplan:
-	$(MAKE) LEVEL=mqm_slice THREADS=$(THREADS) place
+# The check holds the placed slice.
+check-floorplan: $(PLACE_STAMP)
+	@[ "$(LEVEL)" = mqm_slice ] || { echo "the floorplan check is the slice's"; exit 1; }
 	@CHECK_DEF=$(abspath $(BUILD))/mqm_slice/orfs/results/asap7/mqm_slice/base/3_place.def \
 	CHECK_CONFIG=flow/mqm_slice/config.mk CHECK_TOP_CONFIG=flow/mqm_top/config.mk \
 	    $(CHECK) > $(LEVEL_DIR)/check_floorplan.log 2>&1; status=$$?; \
@@ -160,9 +161,13 @@ check-floorplan-cases:
 # Everything
 # =====================================================================
 
+# Each level starts from a clean environment, since the platform
+# settings append to lists that an inherited copy would double.
+SUBMAKE = env -i PATH="$$PATH" HOME="$$HOME" MAKEFLAGS="$$MAKEFLAGS" $(MAKE) --no-print-directory
+
 all:
-	$(MAKE) LEVEL=mqm_slice THREADS=$(THREADS) report
-	$(MAKE) LEVEL=mqm_top THREADS=$(THREADS) report
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) report
+	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) report
 
 clean:
 	rm -rf $(LEVEL_DIR)
