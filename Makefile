@@ -123,6 +123,7 @@ $(REPORT_STAMP): | $(PLACE_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_image \
 	    OPENROAD_EXE=$$(command -v openroad) STAGE=3_place IMAGE=$(LEVEL_DIR)/$(LEVEL)_place.png
 	cat $(REPORTS)/place_summary.rpt
+	sed -n '/Final congestion report/,/Tightest area/p' $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base/3_report.log
 	touch $@
 
 # =====================================================================

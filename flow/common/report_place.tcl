@@ -48,7 +48,7 @@ set core_area [expr {[[$block getCoreArea] area] / $dbu2}]
 # =====================================================================
 
 # A trial global route of the placed cells; the result is not saved.
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
 set summary [open $reports/place_summary.rpt w]
 puts $summary [format "setup_wns_ps     %9.1f" $setup_wns]
