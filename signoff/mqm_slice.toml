@@ -71,6 +71,20 @@ name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
 # =====================================================================
+# Reserved ports
+# =====================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["spare_in", "slice_id", "pipe_id"]
+reason = "reserved for the source-port check of ECO A, and unread in the base"
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_out"]
+reason = "reserved for ECO A, and driven low in the base"
+
+# =====================================================================
 # Scan
 # =====================================================================
 

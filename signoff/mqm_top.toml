@@ -96,13 +96,33 @@ model = ["models/fakeram_256x64.v"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
-modes  = ["func"]
 reason = "asynchronous resets, each synchronized by two core_clk stages before use"
 
 [[crossing]]
 scheme = "static"
 from   = ["pipe_id"]
 reason = "strap tied by the chip, which must not change while rst_n is high"
+
+# =====================================================================
+# Reserved bits
+# =====================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["adm_desc[18]", "adm_desc[19]", "adm_desc[82]", "adm_desc[83]",
+          "adm_desc[146]", "adm_desc[147]", "adm_desc[210]", "adm_desc[211]"]
+reason = "descriptor bits 19:18 are reserved and ignored on input"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32 bits wide and word addressed, so the byte offset is unused"
+
+[[allow]]
+what   = "constant_output"
+names  = ["eg_rsp_desc[18]", "eg_rsp_desc[19]", "eg_rsp_desc[82]", "eg_rsp_desc[83]",
+          "eg_rsp_desc[146]", "eg_rsp_desc[147]", "eg_rsp_desc[210]", "eg_rsp_desc[211]"]
+reason = "descriptor bits 19:18 are reserved and driven low on output"
 
 # =====================================================================
 # Scan
