@@ -71,12 +71,13 @@ set release_out [get_ports {rel_valid rel_tag[*]}]
 set_output_delay {*}$core -max 470 $release_out
 set_output_delay {*}$core -min 0   $release_out
 
-# Scan ports carry the chains' end flops in this mode too
+# Scan ports carry the chains' end flops in this mode too, and take
+# the smallest budget of the specification, since nothing samples them
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max 590 $scan_in
+set_input_delay  {*}$core -max 470 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
-set_output_delay {*}$core -max 590 $scan_out
+set_output_delay {*}$core -max 470 $scan_out
 set_output_delay {*}$core -min 0   $scan_out
 
 # =====================================================================

@@ -11,9 +11,18 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=groups", "+test=all_groups",
-                 "+test=head_write", "+test=replica_move", "+test=exhaust", "+test=lanes",
-                 "+test=fields", "+test=registers", "+test=random +seed=1"]
+    "plusargs": ["+test=workload",
+                 "+test=resets",
+                 "+test=groups",
+                 "+test=all_groups",
+                 "+test=head_write",
+                 "+test=replica_move",
+                 "+test=exhaust",
+                 "+test=lanes",
+                 "+test=fields",
+                 "+test=registers",
+                 "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mqm_model.sv",

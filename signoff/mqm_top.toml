@@ -44,12 +44,12 @@ name     = ["pipe_id"]
 modes    = ["func"]
 input_ns = [0.0, 0.530]
 
-# Scan ports in the functional mode, at the egress side's budget
+# Scan ports in the functional mode, at the release side's budget
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.590]
-output_ns = [0.0, 0.590]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 # Half the 10 ns shift cycle for the tester on every port
 [[timing.port]]
