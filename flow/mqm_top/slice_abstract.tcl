@@ -12,7 +12,7 @@ package require json
 
 set views_dir    $env(SLICE_VIEWS)
 set slice_result $env(SLICE_RESULTS)
-set corners      {slow fast}
+set corners      {slow typical fast}
 
 file mkdir $views_dir
 
@@ -178,8 +178,8 @@ close $lef
 # ---------------------------------------------------------------------
 
 # Arcs count the slice clock tree budget of 290 ps at the slow corner,
-# as the slice flow's own timing model will. The fast corner takes
-# half of every slow figure but the load slopes.
+# as the slice flow's own timing model will. The typical and fast
+# corners scale every slow figure but the load slopes.
 set insertion_ps        290
 set register_to_pin_ps  110
 set pin_to_register_ps   90
@@ -195,8 +195,9 @@ set load_index          {1 4 16 64}
 set test_inputs {scan_in scan_en test_mode}
 
 set corner_data {
-  slow { scale 1.0 process 1 temperature 100 voltage 0.63 condition PVT_0P63V_100C }
-  fast { scale 0.5 process 1 temperature 0   voltage 0.77 condition PVT_0P77V_0C }
+  slow    { scale 1.0 process 1 temperature 100 voltage 0.63 condition PVT_0P63V_100C }
+  typical { scale 0.7 process 1 temperature 25  voltage 0.70 condition PVT_0P70V_25C }
+  fast    { scale 0.5 process 1 temperature 0   voltage 0.77 condition PVT_0P77V_0C }
 }
 
 foreach corner $corners {
