@@ -138,6 +138,7 @@ package mqm_model_pkg;
     bit [63:0]   uc_list    [QUEUES][$];
     mc_copy      mc_list    [QUEUES][$];
     int          events     [QUEUES];
+    int          appends_due [QUEUES];
     int          phantom    [QUEUES];
     int          taken      [QUEUES];
     deq_request  requests   [QUEUES][$];
@@ -189,6 +190,7 @@ package mqm_model_pkg;
         mc_list[q].delete();
         requests[q].delete();
         events[q]       = 0;
+        appends_due[q]  = 0;
         phantom[q]      = 0;
         taken[q]        = 0;
       end
@@ -362,6 +364,7 @@ package mqm_model_pkg;
       int q = uc_queue(desc);
       uc_list[q].push_back(make_uc(desc[62:60], desc[53:49], desc[48:42], desc[41:34],
                                    desc[33:20], desc[17:0]));
+      appends_due[q]++;
       stat_uc_admitted++;
       return q;
     endfunction
@@ -369,6 +372,7 @@ package mqm_model_pkg;
     function int admit_uc_dropped(bit [63:0] desc);
       int q = uc_queue(desc);
       phantom[q]++;
+      appends_due[q]++;
       uc_drops[q / 32]++;
       stat_uc_admitted++;
       return q;
@@ -459,6 +463,7 @@ package mqm_model_pkg;
           c.versions.push_back(ids[v]);
         end
         mc_list[c.queue].push_back(c);
+        appends_due[c.queue]++;
         if (p.decision[s] == UNKNOWN) unknown_n[s]++;
         p.copies_left++;
         stat_copies++;
@@ -470,8 +475,12 @@ package mqm_model_pkg;
     // ------------------------------------------------------------------
 
     function void enq_event(int s, int lq);
-      events[32 * s + lq]++;
+      int q = 32 * s + lq;
+      events[q]++;
       stat_events++;
+      if (events[q] > appends_due[q]) begin
+        fail($sformatf("enqueue event %0d for queue %0d, which was given only %0d nodes", events[q], q, appends_due[q]));
+      end
     endfunction
 
     // ------------------------------------------------------------------
@@ -622,6 +631,7 @@ package mqm_model_pkg;
         for (int i = mc_list[q].size() - 1; i >= 0; i--) begin
           if (mc_list[q][i].packet == p) begin
             mc_list[q].delete(i);
+            appends_due[q]--;
             unknown_n[s]--;
             p.copies_left--;
             stat_copies--;

@@ -114,6 +114,8 @@ module mqm_tb;
   string  test_name = "workload";
   int     seed      = 1;
   longint watchdog  = 40000;
+  longint trace_from = -1;
+  longint trace_to   = -1;
   mqm_model model;
 
   // =====================================================================
@@ -232,6 +234,8 @@ module mqm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     rng_state = rng_state ^ (64'(seed) * 64'hD1B54A32D192ED03);
     void'(rand32());
     model = new();
@@ -263,6 +267,7 @@ module mqm_tb;
     axi_engine();
     check_cycle_rules();
     check_node_low();
+    if (cyc >= trace_from && cyc <= trace_to) trace_cycle();
     if (cyc > watchdog) begin
       fail($sformatf("watchdog: %0d cycles", watchdog));
       finish_bench();
@@ -406,23 +411,23 @@ module mqm_tb;
     int     local_queue;
   } event_due_t;
 
+  localparam int UC_QUIET = 16;
+
   event_due_t uc_event_due [$];
-  int         uc_backlog  [SLICES];
+  longint     last_adm_stall = -1;
   longint     last_uc     [SLICES];
 
   function automatic void clear_bench_state();
     uc_event_due.delete();
     exact_deq.delete();
     for (int s = 0; s < SLICES; s++) begin
-      uc_backlog[s] = 0;
-      last_uc[s]    = -10;
+      last_uc[s]    = -1000;
     end
   endfunction
 
   function automatic void watch_events();
     for (int q = 0; q < QUEUES; q++) event_now[q] = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
-      if (uc_backlog[s] > 0) uc_backlog[s]--;
       if (s_enq_valid[s] === 1'b1) begin
         int lq = s_enq_queue[5 * s +: 5];
         model.enq_event(s, lq);
@@ -432,10 +437,15 @@ module mqm_tb;
       end
     end
 
-    // an uncontended unicast is signalled exactly four cycles after admission
+    // An uncontended unicast is signalled exactly four cycles after
+    // admission. Uncontended means no other unicast to its slice in the
+    // sixteen cycles before and adm_ready high from then until the event,
+    // because a held admission pipeline delays every slice's traffic.
+    if (s_adm_ready !== 4'hF) last_adm_stall = cyc;
     while (uc_event_due.size() > 0 && uc_event_due[0].due <= cyc) begin
       event_due_t due = uc_event_due.pop_front();
-      if (due.due == cyc) begin
+      if (due.due == cyc && last_adm_stall < due.due - 4 - UC_QUIET) begin
+        exact_uc_checks++;
         if (s_enq_valid[due.slice] !== 1'b1 || s_enq_queue[5 * due.slice +: 5] !== due.local_queue[4:0]) begin
           fail($sformatf("no enqueue event for queue %0d of slice %0d four cycles after its unicast",
                          due.local_queue, due.slice));
@@ -449,6 +459,8 @@ module mqm_tb;
   // =====================================================================
 
   longint     latency_max = 0;
+  longint     exact_uc_checks  = 0;
+  longint     exact_deq_checks = 0;
 
   function automatic void watch_responses();
     for (int lane = 0; lane < 4; lane++) begin
@@ -472,6 +484,7 @@ module mqm_tb;
     end
     while (exact_deq.size() > 0 && exact_deq[0].accepted + 7 <= cyc) begin
       deq_request r = exact_deq.pop_front();
+      exact_deq_checks++;
       if (!r.answered) begin
         fail($sformatf("uncontended dequeue of queue %0d (lane %0d) not answered in seven cycles", r.queue, r.lane));
       end
@@ -669,14 +682,13 @@ module mqm_tb;
       int s = q / 32;
       if (dropped) void'(model.admit_uc_dropped(d));
       else         void'(model.admit_uc(d));
-      if (uc_backlog[s] == 0 && last_uc[s] < cyc - 1 && rst_n) begin
+      if (last_uc[s] < cyc - UC_QUIET && rst_n) begin
         event_due_t due;
         due.due         = cyc + 4;
         due.slice       = s;
         due.local_queue = q % 32;
         uc_event_due.push_back(due);
       end
-      uc_backlog[s]++;
       last_uc[s] = cyc;
     end else begin
       if (!model.admit_mc(d)) count_tag_drops++;
@@ -1121,6 +1133,7 @@ module mqm_tb;
   // =====================================================================
 
   longint phase_errors = 0;
+  longint idle_errors  = 0;
 
   function automatic void check_cycle_rules();
     if (s_adm_ready !== 4'h0 && s_adm_ready !== 4'hF) fail($sformatf("adm_ready lanes differ: %b", s_adm_ready));
@@ -1137,6 +1150,18 @@ module mqm_tb;
       if (s_rsp_valid !== 4'h0) fail("eg_rsp_valid during core reset");
       if (s_enq_valid !== 8'h0) fail("eg_enq_valid during core reset");
       if (s_rel_valid !== 1'b0) fail("rel_valid during core reset");
+    end
+
+    // with nothing in flight the block must take traffic
+    if (rst_n && core_ready_rise > rst_rise && !core_closed() && idle_errors < 5) begin
+      if (cyc > last_adm_accept + 32 && model.pending_count() == 0 && s_adm_ready !== 4'hF) begin
+        idle_errors++;
+        fail("adm_ready low in an idle block");
+      end
+      if (cyc > last_deq_accept + 32 && s_deq_ready !== 4'hF) begin
+        idle_errors++;
+        fail("eg_deq_ready low with no dequeue in flight");
+      end
     end
 
     if (axi_held()) begin
@@ -1204,6 +1229,27 @@ module mqm_tb;
       end
     end
     if (low_fill < LOW_WINDOW) low_fill++;
+  endfunction
+
+  // one line of port activity a cycle, for debugging a failure
+  function automatic void trace_cycle();
+    string line = $sformatf("%0d: adm v%b r%b", cyc, adm_valid, s_adm_ready);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (adm_valid[lane]) begin
+        bit [63:0] d = adm_desc[64 * lane +: 64];
+        if (d[63]) line = {line, $sformatf(" m%0d:t%0d", d[59:49], d[41:34])};
+        else line = {line, $sformatf(" u%0d", uc_queue(d))};
+      end
+    end
+    line = {line, $sformatf(" | deq v%b r%b", eg_deq_valid, s_deq_ready)};
+    for (int lane = 0; lane < 4; lane++) if (eg_deq_valid[lane]) line = {line, $sformatf(" q%0d", eg_deq_queue[8 * lane +: 8])};
+    line = {line, " | rsp"};
+    for (int lane = 0; lane < 4; lane++) if (s_rsp_valid[lane]) line = {line, $sformatf(" %02h%s", s_rsp_tag[6 * lane +: 6], s_rsp_empty[lane] ? "e" : "")};
+    line = {line, " | enq"};
+    for (int s = 0; s < SLICES; s++) if (s_enq_valid[s]) line = {line, $sformatf(" %0d", 32 * s + s_enq_queue[5 * s +: 5])};
+    if (s_rel_valid) line = {line, $sformatf(" | rel %0d", s_rel_tag)};
+    line = {line, $sformatf(" | low %b ph %b", s_node_low, s_phase)};
+    $display("%s", line);
   endfunction
 
   // =====================================================================
@@ -1375,6 +1421,8 @@ module mqm_tb;
              cyc, count_in, model.stat_uc_admitted, model.stat_mc_admitted, count_tag_drops, model.stat_copies);
     $display("responses %0d (empty %0d), enqueue events %0d, releases %0d, AXI writes %0d reads %0d, max latency %0d",
              count_out, model.stat_empty, count_enq, count_rel, axi_writes_done, axi_reads_done, latency_max);
+    $display("latency held exactly: %0d unicast events at t+4, %0d responses at t+7",
+             exact_uc_checks, exact_deq_checks);
     $display("FIGURE cycles %0d", cyc);
     if (error_count == 0) begin
       $display("BENCH PASS");
