@@ -16,6 +16,7 @@ Run      Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2 
 slice-1  mqm_slice  placement    +80.3     0.0    +2.8         1  --     2,739   19,883  d54d5b4, 02c1ccc
 slice-2  mqm_slice  placement    +82.6     0.0    +1.8         5  --     2,740   19,829  d54d5b4, c13806e
 slice-3  mqm_slice  placement    +51.1     0.0    -1.8         0  --     2,766   19,820  c9cb180, 4d53848
+slice-4  mqm_slice  placement    +53.9     0.0    +1.1         3  --     2,768   20,073  396bb6a, ddb05f1
 top-1    mqm_top    synthesis   -283.0      --      --        --  --        --   37,335  6e8defc, 02c1ccc
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
@@ -25,4 +26,6 @@ The records are these:
   from the first full placement.
 - ``slice-3-placement.rst``: the placed slice, its worst paths and
   congestion.
+- ``slice-4-placement.rst``: the slice placed from the committed RTL
+  and flow alone.
 - ``top-1-synthesis.rst``: the top's first cell count.
