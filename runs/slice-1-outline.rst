@@ -7,7 +7,7 @@ slice-1 and slice-2: outline from the first full placement
 
 The first full pass of the slice (RTL d54d5b4) used the planned outline
 of 98.28 x 176.58 um. Synthesis gave 15,206 cells and 3,585 registers,
-well under the 24,000 cells that the plan estimated, and the placed
+well under the 24,000 cells that the requirements estimate, and the placed
 design filled only 46.5% of the core::
 
     cells            19883
