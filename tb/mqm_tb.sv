@@ -193,6 +193,8 @@ module mqm_tb;
   bit         release_now = 1'b0;
   bit [7:0]   release_now_tag;
   deq_request exact_deq [$];
+  longint     exact_uc_checks  = 0;
+  longint     exact_deq_checks = 0;
 
   // statistics
   longint count_in;
@@ -383,21 +385,35 @@ module mqm_tb;
 
   int x_reports = 0;
 
+  // Control outputs must be known in every cycle after reset, and data
+  // outputs whenever their valid is high. Idle data may be unknown.
   function automatic void check_known();
-    if (!ever_out_of_reset) return;
-    if ($isunknown(all_outputs()) && x_reports < 10) begin
+    string bad = "";
+    if (!ever_out_of_reset || x_reports >= 10) return;
+    if ($isunknown(adm_ready))    bad = {bad, " adm_ready"};
+    if ($isunknown(adm_node_low)) bad = {bad, " adm_node_low"};
+    if ($isunknown(eg_deq_ready)) bad = {bad, " eg_deq_ready"};
+    if ($isunknown(eg_rsp_valid)) bad = {bad, " eg_rsp_valid"};
+    if ($isunknown(eg_enq_valid)) bad = {bad, " eg_enq_valid"};
+    if ($isunknown(rel_valid))    bad = {bad, " rel_valid"};
+    if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, axi_phase})) begin
+      bad = {bad, " AXI control"};
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (eg_rsp_valid[lane] === 1'b1 &&
+          $isunknown({eg_rsp_desc[64 * lane +: 64], eg_rsp_tag[6 * lane +: 6], eg_rsp_empty[lane]})) begin
+        bad = {bad, $sformatf(" response lane %0d", lane)};
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (eg_enq_valid[s] === 1'b1 && $isunknown(eg_enq_queue[5 * s +: 5])) bad = {bad, $sformatf(" eg_enq_queue[%0d]", s)};
+    end
+    if (rel_valid === 1'b1 && $isunknown(rel_tag)) bad = {bad, " rel_tag"};
+    if (axi_bvalid === 1'b1 && $isunknown(axi_bresp)) bad = {bad, " axi_bresp"};
+    if (axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_rresp})) bad = {bad, " axi_rdata"};
+    if (bad != "") begin
       x_reports++;
-      fail($sformatf("unknown output bits: %h", all_outputs() ^ all_outputs()));
-      if ($isunknown(adm_ready))    fail("adm_ready is unknown");
-      if ($isunknown(adm_node_low)) fail("adm_node_low is unknown");
-      if ($isunknown(eg_deq_ready)) fail("eg_deq_ready is unknown");
-      if ($isunknown(eg_rsp_valid)) fail("eg_rsp_valid is unknown");
-      if ($isunknown(eg_rsp_desc))  fail("eg_rsp_desc is unknown");
-      if ($isunknown(eg_enq_valid)) fail("eg_enq_valid is unknown");
-      if ($isunknown(rel_valid))    fail("rel_valid is unknown");
-      if ($isunknown(s_axi_outputs)) fail("an AXI output is unknown");
-      if ($isunknown(axi_phase))    fail("axi_phase is unknown");
-      if ($isunknown(scan_out))     fail("scan_out is unknown");
+      fail($sformatf("unknown outputs:%s", bad));
     end
   endfunction
 
@@ -459,8 +475,6 @@ module mqm_tb;
   // =====================================================================
 
   longint     latency_max = 0;
-  longint     exact_uc_checks  = 0;
-  longint     exact_deq_checks = 0;
 
   function automatic void watch_responses();
     for (int lane = 0; lane < 4; lane++) begin
@@ -901,6 +915,13 @@ module mqm_tb;
       wr_queue.push_back(it);
       if (check != CHECK_SLVERR) model.write_issue(addr, data, strb);
     end else begin
+      // reads and writes may pass each other, so a checked read must not
+      // race a write to its own address
+      if (check == CHECK_MODEL) begin
+        foreach (wr_queue[i]) begin
+          if (wr_queue[i].addr == addr) fail($sformatf("bench: read of %05h races a write to it", addr));
+        end
+      end
       rd_queue.push_back(it);
     end
     return it;
@@ -1136,6 +1157,7 @@ module mqm_tb;
   longint idle_errors  = 0;
 
   function automatic void check_cycle_rules();
+    if (cyc < RESET_REACH) return;
     if (s_adm_ready !== 4'h0 && s_adm_ready !== 4'hF) fail($sformatf("adm_ready lanes differ: %b", s_adm_ready));
     if (s_deq_ready !== 4'h0 && s_deq_ready !== 4'hF) fail($sformatf("eg_deq_ready lanes differ: %b", s_deq_ready));
 

@@ -956,12 +956,11 @@
     axi_wait_all();
     axi_ready_rate = 40;
     for (int i = 0; i < 40; i++) begin
-      int s = rand_below(SLICES);
-      int g = 400 + rand_below(64);
-      void'(axi_push(1'b1, slice_base(s) + 18'(4 * g), rand32(), 4'(rand32()), CHECK_MODEL, 0));
-      check_reg(slice_base(s) + 18'(4 * g));
+      void'(axi_push(1'b1, slice_base(i % SLICES) + 18'(4 * (400 + i)), rand32(), 4'(rand32()), CHECK_MODEL, 0));
       if (i % 8 == 0) check_reg(18'h00004);
     end
+    axi_wait_all();
+    for (int i = 0; i < 40; i++) check_reg(slice_base(i % SLICES) + 18'(4 * (400 + i)));
     axi_wait_all();
     axi_ready_rate = 100;
 
@@ -1021,10 +1020,10 @@
         int g = groups[rand_below(groups.size())];
         case (rand_below(4))
           0: check_reg(slice_base(s) + 18'(4 * g));
-          1: void'(axi_push(1'b1, slice_base(s) + 18'(4 * g), {16'h0, model.head_now[s][g]}, 4'b0011, CHECK_MODEL, 0));
+          1: write_reg(slice_base(s) + 18'(4 * g), {16'h0, model.head_now[s][g]}, 4'b0011);
           2: begin
             int u = unused[rand_below(unused.size())];
-            void'(axi_push(1'b1, slice_base(s) + 18'(4 * u), rand32(), 4'(rand32()), CHECK_MODEL, 0));
+            write_reg(slice_base(s) + 18'(4 * u), rand32(), 4'(rand32()));
             check_reg(slice_base(s) + 18'(4 * u));
           end
           default: check_reg(18'h00004);
