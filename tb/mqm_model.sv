@@ -166,6 +166,10 @@ package mqm_model_pkg;
     int          stat_empty;
     int          stat_releases;
     int          stat_events;
+    int          stat_open_accepted;
+    int          stat_open_dropped;
+    int          stat_two_heads;
+    int          stat_new_head;
 
     function new();
       pipe_id   = 2'b00;
@@ -586,6 +590,10 @@ package mqm_model_pkg;
                          fields(copy_desc(p.cls, c.copy_ids[0], p.src, p.tag, p.len, p.ptr))));
         end else begin
           note_version(p, c.slice, c.versions[match]);
+          if (c.versions.size() > 1 && c.copy_ids[0] != c.copy_ids[c.copy_ids.size() - 1]) begin
+            stat_two_heads++;
+            if (match > 0) stat_new_head++;
+          end
         end
         if (p.decision[c.slice] == UNKNOWN) accept_unknown(p, c.slice);
         if (p.released) fail($sformatf("copy of tag %0d returned after its release", p.tag));
@@ -616,6 +624,7 @@ package mqm_model_pkg;
     endfunction
 
     function void accept_unknown(mc_packet p, int s);
+      stat_open_accepted++;
       p.decision[s] = ACCEPT;
       for (int lq = 0; lq < 32; lq++) begin
         for (int i = 0; i < mc_list[32 * s + lq].size(); i++) if (mc_list[32 * s + lq][i].packet == p) unknown_n[s]--;
@@ -624,6 +633,7 @@ package mqm_model_pkg;
     endfunction
 
     function void resolve_drop(mc_packet p, int s);
+      stat_open_dropped++;
       p.decision[s] = DROP;
       if (mc_drops[s] < 65535) mc_drops[s]++;
       for (int lq = 0; lq < 32; lq++) begin

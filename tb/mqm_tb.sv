@@ -1445,6 +1445,8 @@ module mqm_tb;
              count_out, model.stat_empty, count_enq, count_rel, axi_writes_done, axi_reads_done, latency_max);
     $display("latency held exactly: %0d unicast events at t+4, %0d responses at t+7",
              exact_uc_checks, exact_deq_checks);
+    $display("open slice decisions: %0d accepted, %0d dropped; copies under a head write: %0d, %0d from the new head",
+             model.stat_open_accepted, model.stat_open_dropped, model.stat_two_heads, model.stat_new_head);
     $display("FIGURE cycles %0d", cyc);
     if (error_count == 0) begin
       $display("BENCH PASS");
