@@ -529,6 +529,7 @@ module mqm_tb;
   int          gen_groups [$];
   bit [7:0]    gen_uc_slices  = 8'hFF;
   int          gen_tag_reuse  = 0;
+  bit          hold_inputs    = 1'b0;
   int          gen_lane_slice [4] = '{-1, -1, -1, -1};
   int          gen_lane_port  [4] = '{0, 0, 0, 0};
 
@@ -670,7 +671,7 @@ module mqm_tb;
     // idle lanes carry junk, which the block must ignore
     shown = adm_current;
     for (int lane = 0; lane < 4; lane++) begin
-      if (!offer[lane]) shown.desc[64 * lane +: 64] = {rand32(), rand32()};
+      if (!offer[lane]) shown.desc[64 * lane +: 64] = hold_inputs ? 64'h0 : {rand32(), rand32()};
     end
     adm_valid = offer;
     adm_desc  = shown.desc;
@@ -834,7 +835,7 @@ module mqm_tb;
     if (!deq_have) shown.valid = 4'h0;
     for (int lane = 0; lane < 4; lane++) begin
       if (!shown.valid[lane]) begin
-        bit [31:0] junk = rand32();
+        bit [31:0] junk = hold_inputs ? 32'h0 : rand32();
         shown.queue[8 * lane +: 8] = junk[7:0];
         shown.tag[4 * lane +: 4]   = junk[11:8];
       end
@@ -1063,7 +1064,7 @@ module mqm_tb;
         axi_awvalid = 1'b1;
         axi_awaddr  = aw_item.addr;
       end else begin
-        axi_awaddr  = 18'(rand32());
+        axi_awaddr  = hold_inputs ? 18'h0 : 18'(rand32());
       end
     end
     if (w_item == null) begin
@@ -1081,8 +1082,8 @@ module mqm_tb;
         axi_wdata  = w_item.data;
         axi_wstrb  = w_item.strb;
       end else begin
-        axi_wdata  = rand32();
-        axi_wstrb  = 4'(rand32());
+        axi_wdata  = hold_inputs ? 32'h0 : rand32();
+        axi_wstrb  = hold_inputs ? 4'h0 : 4'(rand32());
       end
     end
     if (ar_item == null) begin
@@ -1097,11 +1098,11 @@ module mqm_tb;
         axi_arvalid = 1'b1;
         axi_araddr  = ar_item.addr;
       end else begin
-        axi_araddr  = 18'(rand32());
+        axi_araddr  = hold_inputs ? 18'h0 : 18'(rand32());
       end
     end
-    axi_bready = chance(axi_ready_rate);
-    axi_rready = chance(axi_ready_rate);
+    axi_bready = hold_inputs ? 1'b1 : chance(axi_ready_rate);
+    axi_rready = hold_inputs ? 1'b1 : chance(axi_ready_rate);
   endfunction
 
   task automatic axi_wait(axi_item it);

@@ -180,7 +180,8 @@
 
     quiesce("workload");
 
-    // idle: clock running, no inputs
+    // idle: clock running, inputs held still
+    hold_inputs = 1'b1;
     step(50);
     $display("FIGURE idle_from_ns %s", fixed2($realtime));
     step(400);
