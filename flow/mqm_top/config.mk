@@ -23,12 +23,14 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_top.func.sdc
 # Slice views
 # =====================================================================
 
-# The slice flow's abstract when it exists, else a provisional one
-# drawn from the slice's ports and first outline.
-export SLICE_RESULTS  = $(PROJECT_DIR)/build/mqm_slice/orfs/results/asap7/mqm_slice/base
-export SLICE_VIEWS    = $(PROJECT_DIR)/build/mqm_top/slice_views
-export SLICE_RTL      = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
-export SLICE_OUTLINE  = 98 176
+# slice_abstract.tcl copies the slice flow's abstract into SLICE_VIEWS
+# when it exists, else draws a provisional one from the slice's ports
+# and first outline. The views' content enters the stage keys through
+# the file lists below.
+SLICE_RESULTS = $(PROJECT_DIR)/build/mqm_slice/orfs/results/asap7/mqm_slice/base
+SLICE_VIEWS   = $(PROJECT_DIR)/build/mqm_top/slice_views
+SLICE_RTL     = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
+SLICE_OUTLINE = 98 176
 
 export ADDITIONAL_LEFS += $(SLICE_VIEWS)/mqm_slice.lef
 export SLOW_LIB_FILES  += $(SLICE_VIEWS)/mqm_slice_slow.lib

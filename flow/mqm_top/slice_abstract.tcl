@@ -25,18 +25,23 @@ foreach corner $corners {
   lappend real_views $slice_result/mqm_slice_$corner.lib
 }
 
-set missing 0
+set missing {}
 foreach view $real_views {
   if {![file exists $view]} {
-    incr missing
+    lappend missing $view
   }
 }
 
-if {$missing == 0} {
+# A partial set would mix the slice's own views with provisional ones.
+if {[llength $missing] > 0 && [llength $missing] < [llength $real_views]} {
+  error "the slice flow wrote only some views; missing: $missing"
+}
+
+if {[llength $missing] == 0} {
   foreach view $real_views {
     file copy -force $view $views_dir
   }
-  file delete -force $views_dir/PROVISIONAL
+  file delete -force $views_dir/PROVISIONAL $views_dir/mqm_slice.ports.json
   puts "slice views taken from $slice_result"
   exit 0
 }
