@@ -44,7 +44,7 @@ set_load 10 [all_outputs]
 # Port budgets on core_clk
 # =====================================================================
 
-# Every slice port is registered on both sides. The slice keeps 300 ps
+# Every slice port is registered on both sides. The slice keeps 361 ps
 # of the cycle for its own port register and pin route, and the rest
 # is the spine's.
 source /opt/signoff/sdc.tcl
@@ -53,33 +53,33 @@ set core [at_mean_arrival core_clk]
 # Unicast and multicast
 set dispatch_in  [get_ports {uc_valid uc_queue[*] uc_payload[*] mc_valid mc_group[*] mc_class[*] mc_payload[*]}]
 set dispatch_out [get_ports {uc_node_low mc_credit cnt_count[*]}]
-set_input_delay  {*}$core -max 840 $dispatch_in
+set_input_delay  {*}$core -max 780 $dispatch_in
 set_input_delay  {*}$core -min 0   $dispatch_in
-set_output_delay {*}$core -max 840 $dispatch_out
+set_output_delay {*}$core -max 780 $dispatch_out
 set_output_delay {*}$core -min 0   $dispatch_out
 
 # Dequeue, response and enqueue events
 set dequeue_in  [get_ports {deq_valid deq_queue[*] deq_tag[*]}]
 set dequeue_out [get_ports {rsp_valid rsp_queue[*] rsp_tag[*] rsp_empty rsp_payload[*] enq_valid enq_queue[*]}]
-set_input_delay  {*}$core -max 840 $dequeue_in
+set_input_delay  {*}$core -max 780 $dequeue_in
 set_input_delay  {*}$core -min 0   $dequeue_in
-set_output_delay {*}$core -max 840 $dequeue_out
+set_output_delay {*}$core -max 780 $dequeue_out
 set_output_delay {*}$core -min 0   $dequeue_out
 
 # Configuration
 set config_in  [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_wstrb[*]}]
 set config_out [get_ports {cfg_done cfg_rdata[*] cfg_ready}]
-set_input_delay  {*}$core -max 840 $config_in
+set_input_delay  {*}$core -max 780 $config_in
 set_input_delay  {*}$core -min 0   $config_in
-set_output_delay {*}$core -max 840 $config_out
+set_output_delay {*}$core -max 780 $config_out
 set_output_delay {*}$core -min 0   $config_out
 
 # Reset, straps and spares
 set misc_in  [get_ports {slice_id[*] pipe_id[*] spare_in[*]}]
 set misc_out [get_ports {spare_out[*]}]
-set_input_delay  {*}$core -max 840 $misc_in
+set_input_delay  {*}$core -max 780 $misc_in
 set_input_delay  {*}$core -min 0   $misc_in
-set_output_delay {*}$core -max 840 $misc_out
+set_output_delay {*}$core -max 780 $misc_out
 set_output_delay {*}$core -min 0   $misc_out
 
 # The synchronous reset reaches every register of the slice. The top
@@ -92,7 +92,7 @@ set_input_delay {*}$core -min 0   $reset
 # Scan ports carry the chains' end flops in this mode too
 set scan_in  [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max 840 $scan_in
+set_input_delay  {*}$core -max 780 $scan_in
 set_input_delay  {*}$core -min 0   $scan_in
-set_output_delay {*}$core -max 840 $scan_out
+set_output_delay {*}$core -max 780 $scan_out
 set_output_delay {*}$core -min 0   $scan_out

@@ -35,12 +35,12 @@ modes    = ["func"]
 input_ns = [0.0, 0.300]
 
 # Both sides of every other slice port are registered, and the slice
-# keeps 300 ps of the 1,141 ps left after uncertainty.
+# keeps 361 ps of the 1,141 ps left after uncertainty.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.840]
-output_ns = [0.0, 0.840]
+input_ns  = [0.0, 0.780]
+output_ns = [0.0, 0.780]
 
 # Half the 10 ns shift cycle for the tester, and 500 ps of top wiring
 [[timing.port]]
