@@ -2,11 +2,9 @@
 # slice_abstract.tcl
 # Slice LEF and Liberty views for the top
 # ---------------------------------------------------------------------
-#
-# Run with tclsh. The slice's own views are copied when its flow has
-# written them. Until then a provisional abstract is drawn from the
-# slice's port list and outline, and every figure that rests on it is
-# an estimate.
+
+# Run with tclsh. Every top figure that rests on the provisional
+# abstract is an estimate.
 
 package require json
 
@@ -53,9 +51,9 @@ if {[llength $missing] == 0} {
 # Port list from the RTL
 set port_json $views_dir/mqm_slice.ports.json
 exec yosys -q -p "read_verilog -sv -lib $env(SLICE_RTL); write_json $port_json"
-set channel [open $port_json]
-set modules [dict get [json::json2dict [read $channel]] modules]
-close $channel
+set port_file [open $port_json]
+set modules [dict get [json::json2dict [read $port_file]] modules]
+close $port_file
 if {![dict exists $modules mqm_slice]} {
   error "mqm_slice not found in $env(SLICE_RTL)"
 }

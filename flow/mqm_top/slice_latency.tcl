@@ -4,11 +4,11 @@
 # ---------------------------------------------------------------------
 
 # The top's registers will be balanced to the slices' registers, not to
-# the slice clock pins. The timer reads a slice's insertion delay from
-# the clock tree path of its view and takes a latency set on the slice
-# clock pin as the latency of the slice's registers. A latency of 0
-# therefore times the slice's registers on the same ideal clock as the
-# top's before the tree is built.
+# the slice clock pins. The router's timer reads a slice's insertion
+# delay from the clock tree path of its view, and takes a latency set on
+# the slice clock pin as the latency of the slice's registers. A latency
+# of 0 therefore times the slice's registers on the same ideal clock as
+# the top's before the tree is built.
 
 # Only placement stages source this: the placed SDC is the floorplan's,
 # so the latency never reaches the clock tree, where it would hold the
