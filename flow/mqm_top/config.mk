@@ -23,16 +23,27 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_top.func.sdc
 # Slice views
 # =====================================================================
 
-# slice_abstract.tcl copies the slice flow's abstract into SLICE_VIEWS
-# when it exists, else draws a provisional one from the slice's ports
-# and first outline. The views' content enters the stage keys through
-# the file lists below.
-SLICE_RESULTS = $(PROJECT_DIR)/build/mqm_slice/orfs/results/asap7/mqm_slice/base
-SLICE_VIEWS   = $(PROJECT_DIR)/build/mqm_top/slice_views
-SLICE_RTL     = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
-SLICE_OUTLINE = 98 176
+# The top reads the slice flow's abstract once that flow has written
+# all of it. Until then slice_abstract.tcl, run before synthesis, draws
+# a provisional abstract from the slice's ports and first outline.
+SLICE_RESULTS := $(PROJECT_DIR)/build/mqm_slice/orfs/results/asap7/mqm_slice/base
+SLICE_FILES   := mqm_slice.lef mqm_slice_slow.lib mqm_slice_typical.lib mqm_slice_fast.lib
+SLICE_FOUND   := $(words $(wildcard $(addprefix $(SLICE_RESULTS)/,$(SLICE_FILES))))
 
-export ADDITIONAL_LEFS += $(SLICE_VIEWS)/mqm_slice.lef
+ifeq ($(SLICE_FOUND),4)
+SLICE_VIEWS := $(SLICE_RESULTS)
+else ifeq ($(SLICE_FOUND),0)
+SLICE_VIEWS := $(PROJECT_DIR)/build/mqm_top/slice_views
+else
+$(error the slice flow wrote only $(SLICE_FOUND) of $(SLICE_FILES) in $(SLICE_RESULTS))
+endif
+
+export PRE_SYNTH_SCRIPT = $(TOP_FLOW_DIR)/slice_abstract.tcl
+export SLICE_LEF        = $(SLICE_VIEWS)/mqm_slice.lef
+export SLICE_RTL        = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
+export SLICE_OUTLINE    = 98 176
+
+export ADDITIONAL_LEFS += $(SLICE_LEF)
 export SLOW_LIB_FILES  += $(SLICE_VIEWS)/mqm_slice_slow.lib
 export FAST_LIB_FILES  += $(SLICE_VIEWS)/mqm_slice_fast.lib
 

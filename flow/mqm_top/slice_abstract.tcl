@@ -8,44 +8,21 @@
 
 package require json
 
-set views_dir    $env(SLICE_VIEWS)
-set slice_result $env(SLICE_RESULTS)
-set corners      {slow typical fast}
+# Views are written beside SLICE_LEF. The slice flow's own views carry
+# no PROVISIONAL marker and are never rewritten.
+set views_dir [file dirname $env(SLICE_LEF)]
+set marker    $views_dir/PROVISIONAL
+set corners   {slow typical fast}
+
+if {[file exists $env(SLICE_LEF)] && ![file exists $marker]} {
+  puts "slice views of the slice flow in $views_dir"
+  exit 0
+}
 
 file mkdir $views_dir
 
 # =====================================================================
-# Views from the slice flow
-# =====================================================================
-
-set real_views [list $slice_result/mqm_slice.lef]
-foreach corner $corners {
-  lappend real_views $slice_result/mqm_slice_$corner.lib
-}
-
-set missing {}
-foreach view $real_views {
-  if {![file exists $view]} {
-    lappend missing $view
-  }
-}
-
-# A partial set would mix the slice's own views with provisional ones.
-if {[llength $missing] > 0 && [llength $missing] < [llength $real_views]} {
-  error "the slice flow wrote only some views; missing: $missing"
-}
-
-if {[llength $missing] == 0} {
-  foreach view $real_views {
-    file copy -force $view $views_dir
-  }
-  file delete -force $views_dir/PROVISIONAL $views_dir/mqm_slice.ports.json
-  puts "slice views taken from $slice_result"
-  exit 0
-}
-
-# =====================================================================
-# Provisional abstract
+# Provisional LEF
 # =====================================================================
 
 # Port list from the RTL
@@ -176,9 +153,9 @@ puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
 
-# ---------------------------------------------------------------------
-# Liberty, one file a corner
-# ---------------------------------------------------------------------
+# =====================================================================
+# Provisional Liberty, one file a corner
+# =====================================================================
 
 # Arcs count the slice clock tree budget of 290 ps at the slow corner,
 # as the slice flow's own timing model will. The typical and fast
@@ -315,7 +292,7 @@ foreach corner $corners {
   close $lib
 }
 
-set marker [open $views_dir/PROVISIONAL w]
-puts $marker "provisional slice abstract, [format %.3f $width] x [format %.3f $height] um, $bit_count signal pins"
-close $marker
+set note [open $marker w]
+puts $note "provisional slice abstract, [format %.3f $width] x [format %.3f $height] um, $bit_count signal pins"
+close $note
 puts "provisional slice views written to $views_dir"
