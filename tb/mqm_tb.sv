@@ -526,6 +526,7 @@ module mqm_tb;
   int          gen_uc_rate    = 100;
   int          gen_mc_rate    = 0;
   int          gen_mc_lane    = -1;
+  int          gen_mc_each    = 0;
   int          gen_groups [$];
   bit [7:0]    gen_uc_slices  = 8'hFF;
   int          gen_tag_reuse  = 0;
@@ -599,7 +600,7 @@ module mqm_tb;
       mc_lane = gen_mc_lane >= 0 ? gen_mc_lane : rand_below(4);
     end
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane == mc_lane) begin
+      if (lane == mc_lane || (gen_groups.size() > 0 && chance(gen_mc_each))) begin
         int tag = chance(gen_tag_reuse) ? pick_pending_tag() : -1;
         if (tag < 0) tag = pick_tag(taken);
         if (tag >= 0) begin
@@ -671,7 +672,11 @@ module mqm_tb;
     // idle lanes carry junk, which the block must ignore
     shown = adm_current;
     for (int lane = 0; lane < 4; lane++) begin
-      if (!offer[lane]) shown.desc[64 * lane +: 64] = hold_inputs ? 64'h0 : {rand32(), rand32()};
+      if (!offer[lane]) begin
+        bit [31:0] upper = rand32();
+        bit [31:0] lower = rand32();
+        shown.desc[64 * lane +: 64] = hold_inputs ? 64'h0 : {upper, lower};
+      end
     end
     adm_valid = offer;
     adm_desc  = shown.desc;

@@ -834,6 +834,28 @@
       adm_script.push_back(b);
     end
     wait_scripts();
+
+    // four multicasts in a cycle, with every pairing of lanes on one tag
+    for (int pair = 0; pair < 7; pair++) begin
+      adm_bundle_t b = '0;
+      int tags [4];
+      for (int lane = 0; lane < 4; lane++) tags[lane] = 40 + 4 * pair + lane;
+      case (pair)
+        1: tags[1] = tags[0];
+        2: tags[2] = tags[0];
+        3: tags[3] = tags[0];
+        4: tags[2] = tags[1];
+        5: tags[3] = tags[1];
+        6: tags[3] = tags[2];
+        default: ;
+      endcase
+      b.valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) begin
+        b.desc[64 * lane +: 64] = random_mc(lane % 2 == 0 ? 0 : GROUPS - 1, tags[lane]);
+      end
+      adm_script.push_back(b);
+    end
+    wait_scripts();
     step(30);
     check_reg(18'h00008);
     check_reg(18'h0000C);
@@ -957,7 +979,9 @@
     axi_wait_all();
     axi_ready_rate = 40;
     for (int i = 0; i < 40; i++) begin
-      void'(axi_push(1'b1, slice_base(i % SLICES) + 18'(4 * (400 + i)), rand32(), 4'(rand32()), CHECK_MODEL, 0));
+      bit [31:0] data = rand32();
+      bit [31:0] strb = rand32();
+      void'(axi_push(1'b1, slice_base(i % SLICES) + 18'(4 * (400 + i)), data, strb[3:0], CHECK_MODEL, 0));
       if (i % 8 == 0) check_reg(18'h00004);
     end
     axi_wait_all();
@@ -1001,7 +1025,10 @@
       for (int s = 0; s < SLICES; s++) begin
         bit [7:0] recs [$];
         int count = (i == 0 && s == wide) ? 31 : rand_below(7);
-        for (int r = 0; r < count; r++) recs.push_back(record(rand_below(4), rand_below(64)));
+        for (int r = 0; r < count; r++) begin
+          int port = rand_below(4);
+          recs.push_back(record(port, rand_below(64)));
+        end
         program_list(s, groups[i], start, recs);
       end
       start += 17;
@@ -1011,9 +1038,13 @@
     gen_groups = groups;
 
     for (int phase = 0; phase < 6; phase++) begin
-      set_traffic(20 + rand_below(81), rand_below(61), 30 + rand_below(71));
+      int uc_rate  = 20 + rand_below(81);
+      int mc_rate  = rand_below(61);
+      int deq_rate = 30 + rand_below(71);
+      set_traffic(uc_rate, mc_rate, deq_rate);
       gen_deq_empty  = rand_below(11);
       gen_tag_reuse  = rand_below(6);
+      gen_mc_each    = phase % 3 == 2 ? rand_below(30) : 0;
       axi_ready_rate = 60 + rand_below(41);
       axi_skew_rate  = rand_below(51);
       for (int k = 0; k < 8; k++) begin
@@ -1024,7 +1055,9 @@
           1: write_reg(slice_base(s) + 18'(4 * g), {16'h0, model.head_now[s][g]}, 4'b0011);
           2: begin
             int u = unused[rand_below(unused.size())];
-            write_reg(slice_base(s) + 18'(4 * u), rand32(), 4'(rand32()));
+            bit [31:0] data = rand32();
+            bit [31:0] strb = rand32();
+            write_reg(slice_base(s) + 18'(4 * u), data, strb[3:0]);
             check_reg(slice_base(s) + 18'(4 * u));
           end
           default: check_reg(18'h00004);
