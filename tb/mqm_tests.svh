@@ -79,7 +79,10 @@
       longint target = count_in + 1;
       step(12);
       deq_on_event = q;
-      adm_script.push_back(bundle1(rand_below(4), uc_for_queue(q)));
+      begin
+        int lane = rand_below(4);
+        adm_script.push_back(bundle1(lane, uc_for_queue(q)));
+      end
       wait_admitted(target);
       admitted = last_adm_accept;
       while (last_event[q] < admitted) begin
@@ -362,7 +365,10 @@
     // one multicast at a time
     for (int g = 1; g <= 5; g++) begin
       target = count_in + 1;
-      adm_script.push_back(bundle1(rand_below(4), random_mc(g, 20 + g)));
+      begin
+        int lane = rand_below(4);
+        adm_script.push_back(bundle1(lane, random_mc(g, 20 + g)));
+      end
       wait_admitted(target);
       step(80);
     end
@@ -431,7 +437,10 @@
     // the first and last group, then the sample, twice each
     for (int round = 0; round < 2; round++) begin
       foreach (sample[i]) begin
-        adm_script.push_back(bundle1(rand_below(4), random_mc(sample[i], 16 * round + i)));
+        begin
+          int lane = rand_below(4);
+          adm_script.push_back(bundle1(lane, random_mc(sample[i], 16 * round + i)));
+        end
       end
     end
     gen_deq = DEQ_RANDOM;
@@ -772,7 +781,10 @@
     // dequeues racing the append of a unicast
     for (int k = 0; k < 4; k++) begin
       int q = rand_below(QUEUES);
-      adm_script.push_back(bundle1(rand_below(4), uc_for_queue(q)));
+      begin
+        int lane = rand_below(4);
+        adm_script.push_back(bundle1(lane, uc_for_queue(q)));
+      end
       for (int i = 0; i < 8; i++) deq_script.push_back(deq1(1 + k % 3, q));
       wait_scripts();
       step(20);
