@@ -1468,7 +1468,11 @@ module mqm_tb;
   // =====================================================================
 
   task automatic run_test();
-    if (test_name == "all_groups" && watchdog == 40000) watchdog = 120000;
+    if (test_name == "all_groups" && watchdog == 40000) begin
+      int full_slices = 1;
+      void'($value$plusargs("slices=%d", full_slices));
+      watchdog = 60000 * full_slices + 60000;
+    end
     case (test_name)
       "workload":     test_workload();
       "resets":       test_resets();
