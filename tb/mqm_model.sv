@@ -771,8 +771,8 @@ package mqm_model_pkg;
       end
     endfunction
 
-    // A write that was accepted but whose response was lost still takes
-    // effect; the bench calls this once the slice has surely finished.
+    // A write accepted before an AXI reset still takes effect in its slice.
+    // The bench calls this once the slice has surely finished it.
     function void write_lost(bit [17:0] addr, bit [31:0] data, bit [3:0] strb);
       write_done(addr, data, strb);
     endfunction

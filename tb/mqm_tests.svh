@@ -390,9 +390,9 @@
     return record((g + s) % 4, (5 * g + s) % 64);
   endfunction
 
-  // At about sixteen cycles an AXI write, all 2,048 groups in all eight
-  // slices take 400,000 cycles, so the listed run programs every group in
-  // slice 0 and the sampled groups in the others; +slices=8 does them all.
+  // An AXI write takes about sixteen cycles, so all 2,048 groups in all
+  // eight slices take 400,000 cycles. The listed run programs every group
+  // in slice 0 and the sampled groups in the others, and +slices=8 does all.
   task automatic test_all_groups();
     longint start;
     int     full_slices = 1;

@@ -3,10 +3,6 @@
 # run.sh
 # Builds the testbench once and runs its tests
 # ---------------------------------------------------------------------
-#
-# tb/run.sh                 every entry of tb/runs.txt in Verilator
-# tb/run.sh +test=lanes     one entry
-# tb/run.sh --four-state    the same runs in the team's four-state simulator
 
 set -u
 cd "$(dirname "$0")/.."
@@ -38,7 +34,7 @@ fi
 if [ $# -gt 0 ]; then
     runs=("$*")
 else
-    mapfile -t runs < <(grep -v '^\s*$' tb/runs.txt)
+    mapfile -t runs < <(grep -v -e '^\s*$' -e '^#' tb/runs.txt)
 fi
 
 passed=0
