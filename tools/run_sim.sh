@@ -3,9 +3,6 @@
 # run_sim.sh
 # Runs the testbench in the four-state simulator
 # ---------------------------------------------------------------------
-#
-# tools/run_sim.sh                 every entry of tb/runs.txt
-# tools/run_sim.sh +test=lanes     one entry
 
 set -u
 cd "$(dirname "$0")/.."
@@ -20,7 +17,7 @@ mkdir -p "$build"
 if [ $# -gt 0 ]; then
     runs=("$*")
 else
-    mapfile -t runs < <(grep -v '^\s*$' tb/runs.txt)
+    mapfile -t runs < <(grep -v -e '^\s*$' -e '^#' tb/runs.txt)
 fi
 
 passed=0
