@@ -81,9 +81,12 @@ module mqm_config (
                              request_strobes[0] ? request_data[7:0] : head_old[7:0]};
     reg  [127:0] head_merged;
 
+    // Lanes are merged by constant selects, because a variable-index write
+    // turns into an out-of-range part-select that some simulators misread.
     always @* begin
-        head_merged = head_read_data;
-        head_merged[16 * head_lane +: 16] = head_new;
+        for (index = 0; index < 8; index = index + 1) begin
+            head_merged[16 * index +: 16] = head_lane == index[2:0] ? head_new : head_read_data[16 * index +: 16];
+        end
     end
 
     wire [63:0] replica_old = replica_select ? replica_read_data1 : replica_read_data0;
@@ -95,8 +98,8 @@ module mqm_config (
         for (index = 0; index < 4; index = index + 1) begin
             replica_word_new[8 * index +: 8] = request_strobes[index] ? request_data[8 * index +: 8] : replica_word_old[8 * index +: 8];
         end
-        replica_merged = replica_old;
-        replica_merged[32 * replica_half +: 32] = replica_word_new;
+        replica_merged[31:0]  = replica_half ? replica_old[31:0] : replica_word_new;
+        replica_merged[63:32] = replica_half ? replica_word_new : replica_old[63:32];
     end
 
     // =================================================================
