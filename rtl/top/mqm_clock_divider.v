@@ -14,16 +14,14 @@ module mqm_clock_divider (
 
     reg div_open;
 
-    // The three registers share one next state. axi_phase drives the port
-    // and axi_edge the core logic, so neither loads the gate's enable.
+    // div_open and axi_edge share one next state. axi_edge feeds the core
+    // logic, so it does not load the gate's enable.
     always @(posedge clk) begin
         if (reset) begin
             div_open <= 1'b1;
-            axi_phase <= 1'b1;
             axi_edge <= 1'b1;
         end else begin
             div_open <= ~div_open;
-            axi_phase <= ~div_open;
             axi_edge <= ~div_open;
         end
     end
@@ -34,5 +32,15 @@ module mqm_clock_divider (
         .test_mode (test_mode),
         .gclk      (axi_clk)
     );
+
+    // The phase output changes only on axi_clk edges, so it meets the AXI
+    // budget and can still be sampled on every core_clk edge.
+    always @(posedge axi_clk) begin
+        if (reset) begin
+            axi_phase <= 1'b0;
+        end else begin
+            axi_phase <= ~axi_phase;
+        end
+    end
 
 endmodule
