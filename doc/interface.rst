@@ -137,15 +137,15 @@ Port                         Dir   Width  Edge        Description
 ``axi_rready``               in    1      north
 ``axi_rdata``                out   32     north
 ``axi_rresp``                out   2      north
-``axi_phase``                out   1      north       the next ``core_clk`` edge is an ``axi_clk`` edge
+``axi_phase``                out   1      north       toggles on every ``axi_clk`` edge
 ``test_mode``                in    1      north       opens every clock gate
 ``scan_en``                  in    1      north       scan shift enable
 ``scan_in``                  in    36     north       scan chain inputs
 ``scan_out``                 out   36     north       scan chain outputs
 ===========================  ====  =====  ==========  =====================================
 
-Every ``axi_*`` port other than ``axi_phase`` is sampled and driven on
-``axi_clk`` edges only. ``pipe_id`` must not change while ``rst_n`` is
+Every ``axi_*`` port is sampled and driven on ``axi_clk`` edges
+only. ``pipe_id`` must not change while ``rst_n`` is
 high.
 
 2.2 Admission
@@ -252,10 +252,12 @@ Clock          Source               Period      Use
 =============  ===================  ==========  ===============================================
 
 The divider is a toggle register and a clock gate that passes every
-second ``core_clk`` pulse. ``axi_phase`` is a ``core_clk`` register
-that is high in exactly the cycles that end on an ``axi_clk`` rising
-edge. It is timed as a ``core_clk`` output, so a neighbour on
-``core_clk`` can sample it every cycle.
+second ``core_clk`` pulse. ``axi_phase`` is an ``axi_clk`` register
+that is low during the AXI reset and toggles on every ``axi_clk``
+rising edge after it. It is timed under the AXI budget and also as a
+single-cycle ``core_clk`` output of 590 ps, so a neighbour that samples
+it on every ``core_clk`` edge sees it change after exactly the edges
+that are ``axi_clk`` edges.
 
 3.2 Resets
 ----------
@@ -274,7 +276,7 @@ Reset          Effect
                ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An AXI access already
                accepted when the core reset begins completes with SLVERR (read data zero).
 ``axi_rst_n``  Resets the AXI endpoint and the divider. While it is low ``axi_clk`` passes every
-               ``core_clk`` pulse, ``axi_phase`` is high and every AXI ready and valid output is
+               ``core_clk`` pulse, ``axi_phase`` is low and every AXI ready and valid output is
                low. The core keeps running, and a configuration access in progress in a slice
                completes there.
 =============  ======================================================================================
@@ -358,8 +360,9 @@ lookup cycle when it pushes nothing (count zero or dropped).
 
 Dequeue. The slice serves one dequeue a cycle and answers each on the
 ``rsp_`` pins exactly three cycles after ``deq_valid``. The top sends
-a dequeue only after it has reserved a response buffer entry for it,
-so there is no response credit.
+dequeues to at most four slices in a cycle, so the four response lanes
+take every response three cycles later, and no response credit or
+response buffer is needed.
 
 Enqueue events. ``enq_valid`` is high once for each append. A
 unicast's event is sent in the cycle after it is on the ``uc_`` pins.

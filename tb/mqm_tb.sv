@@ -186,6 +186,8 @@ module mqm_tb;
   logic [1:0]   s_rresp;
   logic         s_phase;
   logic         s_phase_prev;
+  logic         s_phase_raw;
+  logic         s_phase_raw_prev;
   logic [40:0]  s_axi_outputs;
   logic [40:0]  s_axi_outputs_prev;
   logic [35:0]  s_scan_out;
@@ -355,6 +357,7 @@ module mqm_tb;
   function automatic void sample_outputs();
     s_node_low_prev    = s_node_low;
     s_phase_prev       = s_phase;
+    s_phase_raw_prev   = s_phase_raw;
     s_axi_outputs_prev = s_axi_outputs;
     s_adm_ready   = adm_ready;
     s_node_low    = adm_node_low;
@@ -375,7 +378,10 @@ module mqm_tb;
     s_rvalid      = axi_rvalid;
     s_rdata       = axi_rdata;
     s_rresp       = axi_rresp;
-    s_phase       = axi_phase;
+    // axi_phase toggles on every axi_clk edge, so a cycle that began
+    // without a toggle ends on one
+    s_phase_raw   = axi_phase;
+    s_phase       = s_phase_raw === s_phase_raw_prev;
     s_scan_out    = scan_out;
     s_axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid,
                      axi_rdata, axi_rresp};
@@ -1193,7 +1199,7 @@ module mqm_tb;
     end
 
     if (axi_held()) begin
-      if (s_phase !== 1'b1) fail("axi_phase low during AXI reset");
+      if (s_phase_raw !== 1'b0) fail("axi_phase high during AXI reset");
       if (s_awready === 1'b1 || s_wready === 1'b1 || s_arready === 1'b1 ||
           s_bvalid === 1'b1 || s_rvalid === 1'b1) fail("AXI ready or valid high during AXI reset");
     end
