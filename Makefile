@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------
 # Makefile
-# Synthesis and layout of both levels
+# Synthesis, layout and CI checks of both levels
 # ---------------------------------------------------------------------
 
 LEVEL   ?= mqm_slice
@@ -19,16 +19,39 @@ SYNTH_DIR := $(LEVEL_DIR)/synth
 ORFS_DIR  := $(LEVEL_DIR)/orfs
 RESULTS   := $(ORFS_DIR)/results/asap7/$(DESIGN_NICKNAME)/base
 REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
+LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan place report clean help check-floorplan check-floorplan-cases
+.PHONY: all synth floorplan global-place place report views clean help \
+        check-flow check-floorplan check-floorplan-cases equivalence \
+        ci-flow ci-flow-cases ci-equiv ci-early
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make synth|floorplan|place|report LEVEL=mqm_slice|mqm_top [THREADS=n]"
-	@echo "make all              every result of both levels"
-	@echo "make check-floorplan  floorplan and scan targets of the placed slice"
+	@echo "make synth|floorplan|global-place|place|report|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
+	@echo "make all                    every result of both levels, with the slice's views"
+	@echo "make check-flow             constraint, macro and supply checks of a level's layout"
+	@echo "make equivalence            last netlist of a level against its RTL"
+	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
 	@echo "make check-floorplan-cases  shows that each bad input fails"
+	@echo "make ci-flow                the slice from a clean folder to global placement, then check-flow"
+	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
+	@echo "make ci-equiv               equivalence of the ci-flow netlist"
+	@echo "make ci-early               early sign-off of the ci-flow slice and the synthesized top"
+
+# =====================================================================
+# Preparation
+# =====================================================================
+
+# A level's preparation script writes files that synthesis reads, such
+# as the top's provisional slice views. It runs while make reads the
+# settings, so the stage keys below hash what it wrote.
+ifneq ($(PRE_SYNTH_SCRIPT),)
+PRE_SYNTH_OUTPUT := $(shell tclsh $(PRE_SYNTH_SCRIPT) 2>&1; echo "exit $$?")
+ifneq ($(lastword $(PRE_SYNTH_OUTPUT)),0)
+$(error $(PRE_SYNTH_SCRIPT) failed: $(PRE_SYNTH_OUTPUT))
+endif
+endif
 
 # =====================================================================
 # Stage keys
@@ -48,29 +71,42 @@ stage_key   = $(strip $(stage_text)$(firstword $(shell cat $(KEYS)/$(1) $(call s
 CONFIG_FILES := flow/common/common.mk flow/$(LEVEL)/config.mk
 CONFIG_VARS  := $(shell sed -n 's/^export *\([A-Z0-9_]*\).*/\1/p' $(CONFIG_FILES) | sort -u)
 
+DEF_SCRIPT    := $(CURDIR)/flow/common/write_def.tcl
+REPORT_SCRIPT := $(CURDIR)/flow/common/report_place.tcl
+IMAGE_SCRIPT  := $(CURDIR)/flow/common/save_image.tcl
+VIEW_SCRIPT   := $(CURDIR)/flow/common/write_views.tcl
+
+# The views of a block are taken from this stage, and later from the
+# routed one.
+VIEW_SOURCE  ?= 3_place
+VIEW_CORNERS := slow typical fast
+VIEW_FILES   := $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
+
 PLACE_PATTERNS := PLACE_% GPL_% %_PLACEMENT_ARGS CELL_PAD_% ENABLE_DPO DPO_% \
                   %_GLOBAL_PLACE_SKIP_IO_TCL %_GLOBAL_PLACE_TCL %_IO_PLACEMENT_TCL \
                   %_RESIZE_TCL %_DETAIL_PLACE_TCL IO_PLACER_% PLACE_PINS_ARGS \
                   DONT_BUFFER_PORTS BUFFER_PORTS_ARGS TNS_END_PERCENT SCAN_%
 
-SYNTH_VARS     := DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_BLACKBOXES SLOW_LIB_FILES \
+SYNTH_VARS     := DESIGN_NAME VERILOG_FILES SDC_FILE FUNC_SDC_FILE SYNTH_BLACKBOXES SLOW_LIB_FILES \
                   PROJECT_DONT_USE TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_SCRIPT SYNTH_VERSION \
                   PRE_SYNTH_SCRIPT
-PLACE_VARS     := $(filter $(PLACE_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION
-FLOORPLAN_VARS := $(filter-out $(PLACE_VARS),$(CONFIG_VARS)) ROUTER_VERSION
-REPORT_VARS    := REPORT_SCRIPTS
-
-REPORT_SCRIPTS := $(CURDIR)/flow/common/report_place.tcl $(CURDIR)/flow/common/save_image.tcl
+PLACE_VARS     := $(filter $(PLACE_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT
+FLOORPLAN_VARS := $(filter-out $(PLACE_VARS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT
+REPORT_VARS    := REPORT_SCRIPT IMAGE_SCRIPT
+VIEW_VARS      := VIEW_SCRIPT VIEW_SOURCE VIEW_CORNERS
 
 SYNTH_KEY     := $(call stage_key,synth,$(LEVEL),$(SYNTH_VARS))
 FLOORPLAN_KEY := $(call stage_key,floorplan,$(SYNTH_KEY),$(FLOORPLAN_VARS))
 PLACE_KEY     := $(call stage_key,place,$(FLOORPLAN_KEY),$(PLACE_VARS))
 REPORT_KEY    := $(call stage_key,report,$(PLACE_KEY),$(REPORT_VARS))
+VIEWS_KEY     := $(call stage_key,views,$(PLACE_KEY),$(VIEW_VARS))
 
-SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_KEY)
-FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-PLACE_STAMP     := $(STAMPS)/place.$(PLACE_KEY)
-REPORT_STAMP    := $(STAMPS)/report.$(REPORT_KEY)
+SYNTH_STAMP        := $(STAMPS)/synth.$(SYNTH_KEY)
+FLOORPLAN_STAMP    := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+GLOBAL_PLACE_STAMP := $(STAMPS)/global_place.$(PLACE_KEY)
+PLACE_STAMP        := $(STAMPS)/place.$(PLACE_KEY)
+REPORT_STAMP       := $(STAMPS)/report.$(REPORT_KEY)
+VIEWS_STAMP        := $(STAMPS)/views.$(VIEWS_KEY)
 
 # =====================================================================
 # Stock flow
@@ -91,46 +127,80 @@ ORFS = env -i PATH="$$PATH" HOME="$$HOME" QT_QPA_PLATFORM=offscreen \
 # Stages
 # =====================================================================
 
-synth:     $(SYNTH_STAMP)
-floorplan: $(FLOORPLAN_STAMP)
-place:     $(PLACE_STAMP)
-report:    $(REPORT_STAMP)
+synth:        $(SYNTH_STAMP)
+floorplan:    $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
+place:        $(PLACE_STAMP)
+report:       $(REPORT_STAMP)
+views:        $(VIEWS_STAMP)
+
+LATER_STAMPS := $(STAMPS)/global_place.* $(STAMPS)/place.* $(STAMPS)/report.* $(STAMPS)/views.*
 
 $(SYNTH_STAMP):
 	rm -rf $(SYNTH_DIR) $(STAMPS)/*
 	mkdir -p $(SYNTH_DIR)
-	$(if $(PRE_SYNTH_SCRIPT),tclsh $(PRE_SYNTH_SCRIPT))
 	$(call run_synthesis,$(SYNTH_DIR))
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
-	rm -rf $(ORFS_DIR) $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/report.*
+	rm -rf $(ORFS_DIR) $(STAMPS)/floorplan.* $(LATER_STAMPS)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl STAGE=2_floorplan RUN_LOG_NAME_STEM=2_write_def
+	$(ORFS) run RUN_SCRIPT=$(DEF_SCRIPT) STAGE=2_floorplan RUN_LOG_NAME_STEM=2_write_def
+	touch $@
+
+# Global placement alone, for CI. Full placement redoes it.
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(RESULTS)/3_* $(VIEW_FILES) $(LATER_STAMPS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(DEF_SCRIPT) STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_write_def
 	touch $@
 
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(RESULTS)/3_* $(STAMPS)/place.* $(STAMPS)/report.*
+	rm -f $(RESULTS)/3_* $(VIEW_FILES) $(LATER_STAMPS)
 	$(ORFS) do-place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl STAGE=3_place RUN_LOG_NAME_STEM=3_write_def
+	$(ORFS) run RUN_SCRIPT=$(DEF_SCRIPT) STAGE=3_place RUN_LOG_NAME_STEM=3_write_def
 	touch $@
 
 $(REPORT_STAMP): | $(PLACE_STAMP)
 	rm -f $(STAMPS)/report.*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=3_image \
+	$(ORFS) run RUN_SCRIPT=$(REPORT_SCRIPT) RUN_LOG_NAME_STEM=3_report
+	$(ORFS) run RUN_SCRIPT=$(IMAGE_SCRIPT) RUN_LOG_NAME_STEM=3_image \
 	    OPENROAD_EXE=$$(command -v openroad) STAGE=3_place IMAGE=$(LEVEL_DIR)/$(LEVEL)_place.png
 	cat $(REPORTS)/place_summary.rpt
-	sed -n '/Final congestion report/,/Tightest area/p' $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base/3_report.log
+	sed -n '/Final congestion report/,/Tightest area/p' $(LOGS)/3_report.log
+	touch $@
+
+# Each corner's timing view is written in a session of its own, since
+# with several corners loaded every view takes the slow corner's
+# clock-to-output times.
+$(VIEWS_STAMP): | $(PLACE_STAMP)
+	rm -f $(VIEW_FILES) $(STAMPS)/views.*
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner \
+	        RUN_LOG_NAME_STEM=4_views_$$corner || exit 1; \
+	done
+	ls -l $(VIEW_FILES)
 	touch $@
 
 # =====================================================================
-# Floorplan check
+# Layout checks
 # =====================================================================
+
+# Constraints, macros and supplies of a level's last saved stage.
+# CHECK_SDC reads other constraints and CHECK_EDIT changes the layout
+# first, which is how the bad inputs are given.
+CHECK_STAGE ?= 3_3_place_gp
+FLOW_CHECK   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl CHECK_STAGE=$(CHECK_STAGE)
+
+check-flow:
+	@$(FLOW_CHECK) RUN_LOG_NAME_STEM=check_flow \
+	    $(if $(CHECK_SDC),CHECK_SDC=$(abspath $(CHECK_SDC))) \
+	    $(if $(CHECK_EDIT),CHECK_EDIT=$(abspath $(CHECK_EDIT))) > /dev/null 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|check_flow)' $(LOGS)/check_flow.log || echo "check_flow: no result, see $(LOGS)/check_flow.log"; \
+	exit $$status
 
 CHECK = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(CURDIR)/scripts/check_floorplan.tcl
 
@@ -161,15 +231,78 @@ check-floorplan-cases:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # =====================================================================
-# Everything
+# Equivalence
+# =====================================================================
+
+# The netlist of the last saved stage against the RTL, with scan_en
+# held low and the scan outputs taken off both sides.
+EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_DIR   := $(LEVEL_DIR)/equiv
+
+equivalence:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl STAGE=$(EQUIV_STAGE) \
+	    NETLIST=$(EQUIV_DIR)/in/netlist.v RUN_LOG_NAME_STEM=equiv_netlist > /dev/null
+	$(call run_equivalence,$(EQUIV_DIR))
+
+# =====================================================================
+# CI
 # =====================================================================
 
 # Each level starts from a clean environment, since the platform
 # settings append to lists that an inherited copy would double.
 SUBMAKE = env -i PATH="$$PATH" HOME="$$HOME" MAKEFLAGS="$$MAKEFLAGS" $(MAKE) --no-print-directory
 
+CI_BUILD   := build/ci
+CI_THREADS ?= 8
+CI_SLICE   := $(CI_BUILD)/mqm_slice/orfs/results/asap7/mqm_slice/base
+
+ci-flow:
+	rm -rf $(CI_BUILD)/mqm_slice
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) global-place
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) check-flow
+
+# A case named check_flow_CHECK_*.sdc gives constraints and one named
+# check_flow_CHECK_*.tcl edits the layout. Each must fail CHECK.
+ci-flow-cases:
+	@[ -f $(CI_SLICE)/$(CHECK_STAGE).odb ] || { echo "no $(CI_SLICE)/$(CHECK_STAGE).odb: run make ci-flow first"; exit 1; }
+	@passed=0; failed=0; \
+	for file in tests/cases/check_flow_*.sdc tests/cases/check_flow_*.tcl; do \
+	    name=$$(basename $$file); name=$${name%.*}; check=$$(echo $$name | cut -d_ -f3); \
+	    case $$file in *.sdc) input="CHECK_SDC=$$file";; *) input="CHECK_EDIT=$$file";; esac; \
+	    $(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) check-flow $$input \
+	        > $(CI_BUILD)/$$name.log 2>&1; status=$$?; \
+	    line=$$(grep "^FAIL  $$check " $(CI_BUILD)/$$name.log); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	        passed=$$((passed + 1)); echo "ok    $$name: $$line"; \
+	    else \
+	        failed=$$((failed + 1)); echo "miss  $$name: exit $$status, no FAIL line for $$check"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci-equiv:
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) equivalence
+
+# The slice is judged on its global placement from ci-flow, and the
+# top on its synthesized netlist. Both runs go ahead, and either
+# verdict FAIL or ERROR fails the target.
+ci-early:
+	$(SUBMAKE) LEVEL=mqm_top BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) synth
+	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --early $(CI_SLICE)/3_3_place_gp.def \
+	    --out build/signoff-early-slice; slice=$$?; \
+	signoff run signoff/mqm_top.toml -j $(CI_THREADS) --early $(CI_BUILD)/mqm_top/synth/mqm_top.v \
+	    --out build/signoff-early-top; top=$$?; \
+	echo "early sign-off: slice exit $$slice, top exit $$top"; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+# =====================================================================
+# Everything
+# =====================================================================
+
 all:
-	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) report
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) report views
 	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) report
 
 clean:

@@ -5,6 +5,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+
+# The level's own timing settings, such as the slices' latency at the top
+source_env_var_if_exists PLACE_TIMING_TCL
 estimate_parasitics -placement
 
 set reports $::env(REPORTS_DIR)
@@ -16,6 +19,16 @@ set reports $::env(REPORTS_DIR)
 report_checks -corner slow -path_delay max -group_path_count 20 \
     -fields {slew cap fanout} > $reports/place_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+
+# Worst endpoints, one path each
+set endpoints [open $reports/place_endpoints.rpt w]
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 40 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    puts $endpoints [format "%9.1f  %-60s %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+close $endpoints
 
 set setup_wns [expr {[worst_slack -corner slow -max]}]
 set setup_tns [expr {[total_negative_slack -corner slow -max]}]

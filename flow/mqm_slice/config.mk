@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = mqm_slice
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
-LEVEL_DIR := $(PROJECT_DIR)/flow/mqm_slice
+SLICE_FLOW_DIR := $(PROJECT_DIR)/flow/mqm_slice
 
 # =====================================================================
 # Sources and constraints
@@ -16,7 +16,8 @@ LEVEL_DIR := $(PROJECT_DIR)/flow/mqm_slice
 
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v \
                                          $(PROJECT_DIR)/rtl/slice/*.v))
-export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_slice.func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_slice.flow.sdc
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/mqm_slice.func.sdc
 
 # =====================================================================
 # Synthesis
@@ -34,13 +35,13 @@ export SYNTH_BLACKBOXES =
 export DIE_AREA  = 0 0 96.66 173.88
 export CORE_AREA = 1.08 1.08 95.58 172.80
 
-export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
-export IO_CONSTRAINTS    = $(LEVEL_DIR)/io.tcl
-export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+export IO_CONSTRAINTS    = $(SLICE_FLOW_DIR)/io.tcl
+export PDN_TCL           = $(SLICE_FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # =====================================================================

@@ -17,15 +17,17 @@ TOP_FLOW_DIR := $(PROJECT_DIR)/flow/mqm_top
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.v \
                                          $(PROJECT_DIR)/rtl/slice/*.v \
                                          $(PROJECT_DIR)/rtl/top/*.v))
-export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_top.func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/constraints/mqm_top.flow.sdc
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/mqm_top.func.sdc
 
 # =====================================================================
 # Slice views
 # =====================================================================
 
 # The top reads the slice flow's abstract once that flow has written
-# all of it. Until then slice_abstract.tcl, run before synthesis, draws
-# a provisional abstract from the slice's ports and first outline.
+# all of it. Until then slice_abstract.tcl, which make runs as it reads
+# these settings, draws a provisional abstract from the slice's ports
+# and first outline.
 SLICE_RESULTS := $(PROJECT_DIR)/build/mqm_slice/orfs/results/asap7/mqm_slice/base
 SLICE_FILES   := mqm_slice.lef mqm_slice_slow.lib mqm_slice_typical.lib mqm_slice_fast.lib
 SLICE_FOUND   := $(words $(wildcard $(addprefix $(SLICE_RESULTS)/,$(SLICE_FILES))))
