@@ -170,7 +170,7 @@ $(REPORT_STAMP): | $(PLACE_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(IMAGE_SCRIPT) RUN_LOG_NAME_STEM=3_image \
 	    OPENROAD_EXE=$$(command -v openroad) STAGE=3_place IMAGE=$(LEVEL_DIR)/$(LEVEL)_place.png
 	cat $(REPORTS)/place_summary.rpt
-	sed -n '/Final congestion report/,/Tightest area/p' $(LOGS)/3_report.log
+	sed -n '/Final congestion report/,/^Total/p' $(LOGS)/3_report.log
 	touch $@
 
 # Each corner's timing view is written in a session of its own, since
