@@ -377,7 +377,7 @@ package mqm_model_pkg;
       int q = uc_queue(desc);
       phantom[q]++;
       appends_due[q]++;
-      uc_drops[q / 32]++;
+      if (uc_drops[q / 32] < 65535) uc_drops[q / 32]++;
       stat_uc_admitted++;
       return q;
     endfunction

@@ -1479,6 +1479,7 @@ module mqm_tb;
       void'($value$plusargs("slices=%d", full_slices));
       watchdog = 60000 * full_slices + 60000;
     end
+    if (test_name == "exhaust" && watchdog == 40000) watchdog = 120000;
     case (test_name)
       "workload":     test_workload();
       "resets":       test_resets();

@@ -688,13 +688,121 @@
     expect_reg(slice_base(3) + 18'h3008, 3);
     axi_wait_all();
     if (s_node_low[3] !== 1'b1) fail("adm_node_low[3] low with no free node");
+
+    saturate_counters();
     model.exact_avail[3] = -1;
     quiesce("exhaust");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Drop counters past their 16-bit limit
+  // ---------------------------------------------------------------------
+
+  localparam int COUNT_LIMIT = 65535;
+
+  task automatic check_drop_counters(string label);
+    step(60);
+    expect_reg(slice_base(3) + 18'h3000, 0);
+    check_reg(slice_base(3) + 18'h3004);
+    check_reg(slice_base(3) + 18'h3008);
+    check_reg(18'h00008);
+    axi_wait_all();
+    $display("%s: MC_DROPS %0d, UC_DROPS %0d, TAG_ERRORS %0d", label,
+             model.mc_drops[3], model.uc_drops[3], model.tag_errors);
+  endtask
+
+  // Slice 3 has no free node, so a multicast to group 40, whose replicas
+  // are all in slice 3, is dropped there and released with no copy. Each
+  // cycle carries one such multicast, two more with its tag and one
+  // unicast to slice 3, which is dropped. This takes about 66,000 cycles.
+  task automatic saturate_counters();
+    int mc_needed;
+    int uc_needed;
+    int pause_at;
+    int total;
+    int sent = 0;
+
+    model.exact_avail[3] = 0;
+    mc_needed = COUNT_LIMIT - model.mc_drops[3];
+    uc_needed = COUNT_LIMIT - model.uc_drops[3];
+    pause_at  = (mc_needed < uc_needed ? mc_needed : uc_needed) - 4;
+    total     = (mc_needed > uc_needed ? mc_needed : uc_needed) + 20;
+
+    while (sent < total) begin
+      int tag;
+      adm_bundle_t b = '0;
+
+      if (sent == pause_at) begin
+        wait_scripts();
+        check_drop_counters("below the limit");
+        pause_at = -1;
+      end
+      if (adm_have || adm_script.size() > 0) begin
+        step(1);
+        continue;
+      end
+      tag = pick_tag('0);
+      if (tag < 0) begin
+        step(1);
+        continue;
+      end
+
+      b.valid     = 4'hF;
+      b.force_low = 1'b1;
+      b.drop[1]   = 1'b1;
+      b.desc[63:0]    = random_mc(40, tag);
+      b.desc[127:64]  = uc_for_queue(96 + sent % 32);
+      b.desc[191:128] = random_mc(40, tag);
+      b.desc[255:192] = random_mc(40, tag);
+      adm_script.push_back(b);
+      sent++;
+      step(1);
+    end
+    wait_scripts();
+    check_drop_counters("past the limit");
+    if (model.mc_drops[3] != COUNT_LIMIT || model.uc_drops[3] != COUNT_LIMIT || model.tag_errors != COUNT_LIMIT) begin
+      fail("bench: a drop counter did not reach its limit");
+    end
   endtask
 
   // =====================================================================
   // Lanes: two to one slice, two to one queue, bursts, empty queues
   // =====================================================================
+
+  // The internal offset between the append and the dequeue paths is not
+  // specified, so every queue gets a unicast and a dequeue in each of
+  // twelve cycles after a fill of six. Some of those cycles then meet in
+  // the slice whatever the offset, and the queue never runs dry there.
+  localparam int OVERLAP_FILL   = 6;
+  localparam int OVERLAP_CYCLES = 12;
+
+  task automatic append_dequeue_overlap();
+    for (int round = 0; round < QUEUES / 4; round++) begin
+      int queues [4];
+      adm_bundle_t b = '0;
+      deq_bundle_t d = '0;
+      deq_bundle_t idle = '0;
+
+      for (int lane = 0; lane < 4; lane++) begin
+        int s = 4 * (round / 32) + (lane + round) % 4;
+        queues[lane] = 32 * s + round % 32;
+      end
+      b.valid = 4'hF;
+      d.valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) begin
+        d.queue[8 * lane +: 8] = 8'(queues[lane]);
+      end
+
+      for (int k = 0; k < OVERLAP_FILL + OVERLAP_CYCLES; k++) begin
+        for (int lane = 0; lane < 4; lane++) b.desc[64 * lane +: 64] = uc_for_queue(queues[lane]);
+        adm_script.push_back(b);
+        deq_script.push_back(k < OVERLAP_FILL ? idle : d);
+      end
+      wait_scripts();
+    end
+    drain();
+    if (model.total_requests() != 0) fail("responses lost in the append and dequeue overlap");
+  endtask
 
   task automatic test_lanes();
     longint out_start;
@@ -777,6 +885,8 @@
       wait_scripts();
       step(10);
     end
+
+    append_dequeue_overlap();
 
     // dequeues racing the append of a unicast
     for (int k = 0; k < 4; k++) begin
