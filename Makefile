@@ -22,22 +22,24 @@ REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
 LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan global-place place report views clean help \
+.PHONY: all synth floorplan place report views clean help \
         check-flow check-floorplan check-floorplan-cases equivalence \
-        ci-flow ci-flow-cases ci-equiv ci-early
+        ci ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make synth|floorplan|global-place|place|report|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
+	@echo "make synth|floorplan|place|report|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
 	@echo "make all                    every result of both levels, with the slice's views"
-	@echo "make check-flow             constraint, macro and supply checks of a level's layout"
+	@echo "make check-flow             constraint, placement and supply checks of a level"
 	@echo "make equivalence            last netlist of a level against its RTL"
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
 	@echo "make check-floorplan-cases  shows that each bad input fails"
-	@echo "make ci-flow                the slice from a clean folder to global placement, then check-flow"
+	@echo "make ci                     every CI step below, then fails if any failed"
+	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
+	@echo "make ci-floorplan           check-floorplan on the ci-flow slice"
 	@echo "make ci-equiv               equivalence of the ci-flow netlist"
-	@echo "make ci-early               early sign-off of the ci-flow slice and the synthesized top"
+	@echo "make ci-early               early sign-off of the ci-flow slice and of the synthesized top"
 
 # =====================================================================
 # Preparation
@@ -103,7 +105,6 @@ VIEWS_KEY     := $(call stage_key,views,$(PLACE_KEY),$(VIEW_VARS))
 
 SYNTH_STAMP        := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP    := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-GLOBAL_PLACE_STAMP := $(STAMPS)/global_place.$(PLACE_KEY)
 PLACE_STAMP        := $(STAMPS)/place.$(PLACE_KEY)
 REPORT_STAMP       := $(STAMPS)/report.$(REPORT_KEY)
 VIEWS_STAMP        := $(STAMPS)/views.$(VIEWS_KEY)
@@ -129,12 +130,11 @@ ORFS = env -i PATH="$$PATH" HOME="$$HOME" QT_QPA_PLATFORM=offscreen \
 
 synth:        $(SYNTH_STAMP)
 floorplan:    $(FLOORPLAN_STAMP)
-global-place: $(GLOBAL_PLACE_STAMP)
 place:        $(PLACE_STAMP)
 report:       $(REPORT_STAMP)
 views:        $(VIEWS_STAMP)
 
-LATER_STAMPS := $(STAMPS)/global_place.* $(STAMPS)/place.* $(STAMPS)/report.* $(STAMPS)/views.*
+LATER_STAMPS := $(STAMPS)/place.* $(STAMPS)/report.* $(STAMPS)/views.*
 
 $(SYNTH_STAMP):
 	rm -rf $(SYNTH_DIR) $(STAMPS)/*
@@ -149,13 +149,6 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(ORFS) run RUN_SCRIPT=$(DEF_SCRIPT) STAGE=2_floorplan RUN_LOG_NAME_STEM=2_write_def
-	touch $@
-
-# Global placement alone, for CI. Full placement redoes it.
-$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(RESULTS)/3_* $(VIEW_FILES) $(LATER_STAMPS)
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(ORFS) run RUN_SCRIPT=$(DEF_SCRIPT) STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_write_def
 	touch $@
 
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
@@ -189,10 +182,10 @@ $(VIEWS_STAMP): | $(PLACE_STAMP)
 # Layout checks
 # =====================================================================
 
-# Constraints, macros and supplies of a level's last saved stage.
+# Constraints, macros, legal placement and supplies of a saved stage.
 # CHECK_SDC reads other constraints and CHECK_EDIT changes the layout
 # first, which is how the bad inputs are given.
-CHECK_STAGE ?= 3_3_place_gp
+CHECK_STAGE ?= 3_place
 FLOW_CHECK   = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl CHECK_STAGE=$(CHECK_STAGE)
 
 check-flow:
@@ -236,7 +229,7 @@ check-floorplan-cases:
 
 # The netlist of the last saved stage against the RTL, with scan_en
 # held low and the scan outputs taken off both sides.
-EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_STAGE ?= 3_place
 EQUIV_DIR   := $(LEVEL_DIR)/equiv
 
 equivalence:
@@ -258,9 +251,11 @@ CI_BUILD   := build/ci
 CI_THREADS ?= 8
 CI_SLICE   := $(CI_BUILD)/mqm_slice/orfs/results/asap7/mqm_slice/base
 
+# Detailed placement costs some ten seconds here, so CI goes through it
+# and the placement and supply checks see legal cells.
 ci-flow:
 	rm -rf $(CI_BUILD)/mqm_slice
-	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) global-place
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) place
 	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) check-flow
 
 # A case named check_flow_CHECK_*.sdc gives constraints and one named
@@ -282,20 +277,38 @@ ci-flow-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+ci-floorplan:
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) check-floorplan
+
 ci-equiv:
 	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) equivalence
 
-# The slice is judged on its global placement from ci-flow, and the
-# top on its synthesized netlist. Both runs go ahead, and either
+# The slice is judged on its placement from ci-flow, and the top on its
+# synthesized netlist with the views of that placement, so that paths
+# into the slices are judged too. Both runs go ahead, and either
 # verdict FAIL or ERROR fails the target.
 ci-early:
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) views
 	$(SUBMAKE) LEVEL=mqm_top BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) synth
-	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --early $(CI_SLICE)/3_3_place_gp.def \
+	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --early $(CI_SLICE)/3_place.def \
 	    --out build/signoff-early-slice; slice=$$?; \
-	signoff run signoff/mqm_top.toml -j $(CI_THREADS) --early $(CI_BUILD)/mqm_top/synth/mqm_top.v \
-	    --out build/signoff-early-top; top=$$?; \
+	signoff run signoff/mqm_top.toml -j $(CI_THREADS) -D slice=$(CI_SLICE) \
+	    --early $(CI_BUILD)/mqm_top/synth/mqm_top.v --out build/signoff-early-top; top=$$?; \
 	echo "early sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+# Every step runs even after one has failed, so a CI log shows all
+# that failed.
+CI_STEPS := ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    echo "=== $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failed" ] || { echo "CI failed:$$failed"; exit 1; }
 
 # =====================================================================
 # Everything

@@ -13,11 +13,10 @@ source $::env(FUNC_SDC_FILE)
 # Test inputs
 # =====================================================================
 
-# scan_en and test_mode are released here, so that the layout flow
-# gives the shift paths into SI and the clock gates' test inputs the
-# same setup and hold repair as the functional paths. Sign-off's func
-# and shift modes hold them again by case analysis. They take the
-# budget of the scan ports in this mode.
+# scan_en and test_mode are released, so that the flow times and
+# repairs the shift paths and the clock gates' test inputs at core_clk.
+# Sign-off's own modes hold them by case analysis. They take the budget
+# of the scan ports in this mode.
 set test_in [get_ports {scan_en test_mode}]
 unset_case_analysis $test_in
 

@@ -8,7 +8,9 @@ record beside this file. Setup slack is taken at the slow corner (SS,
 ideal clocks before the clock tree. Overflow counts gcell edges over
 capacity in a trial global route of the placed cells. No run has been
 routed yet, so no DRC count exists. Area is the standard-cell area,
-taps included, and cells count every instance but the macros.
+taps included, and cells count every instance but the macros. From
+slice-5 and top-2 on, the flow times ``scan_en`` and ``test_mode`` as
+free inputs, and the top's figures rest on the placed slice's views.
 
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 Run      Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
@@ -18,6 +20,9 @@ slice-2  mqm_slice  placement    +82.6     0.0    +1.8         5  --     2,740  
 slice-3  mqm_slice  placement    +51.1     0.0    -1.8         0  --     2,766   19,820  c9cb180, 4d53848
 slice-4  mqm_slice  placement    +53.9     0.0    +1.1         3  --     2,768   20,073  396bb6a, ddb05f1
 top-1    mqm_top    synthesis   -283.0      --      --        --  --        --   37,335  6e8defc, 02c1ccc
+slice-5  mqm_slice  placement    +33.2     0.0    +2.1         2  --     2,773   20,035  1540a5d, 0571c48
+top-2    mqm_top    placement    -18.0   -41.7   +12.0       567  --     7,077   44,937  069fda3, 0571c48
+ci-1     mqm_slice  global pl.      --      --      --        --  --        --       --  1540a5d, 0571c48
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -29,3 +34,9 @@ The records are these:
 - ``slice-4-placement.rst``: the slice placed from the committed RTL
   and flow alone.
 - ``top-1-synthesis.rst``: the top's first cell count.
+- ``slice-5-flow-constraints.rst``: the slice placed with the test
+  inputs released, and its abstract and timing views.
+- ``top-2-placement.rst``: the top placed on the slice flow's views,
+  its worst paths and congestion.
+- ``ci-1-checks.rst``: the CI flow, its checks and their bad inputs,
+  the equivalence proof and the early sign-off.

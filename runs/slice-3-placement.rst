@@ -49,11 +49,10 @@ north memories, far from the south pins, and only the output budget of
 The trial global route ends without overflow::
 
     Total          1676794        286406           17.08%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (37.6, 16.0) (39.9, 18.2) um: 96% of what
-    detailed routing can fill; 0.0% of the die is above 100%.
 
-The tightest area is the pin edge of node bank 1, where the bank's 213
-pins meet the channel.
+The fullest gcells, at 96% of their capacity, lie at (37.6, 16.0) um,
+the pin edge of node bank 1, where the bank's 213 pins meet the
+channel.
 
 4. Picture
 ==========

@@ -9,12 +9,9 @@ This run took the committed RTL (396bb6a) and flow (ddb05f1) with no
 override, by ``make report THREADS=8``. The RTL now holds ``cnt_count``
 at zero outside its cycle and sizes the reset count for any ``NODES``.
 Synthesis gave 15,512 cells and 3,614 registers, met by its own
-estimate with 1 ps to spare, the latest path being the free list's
-search::
-
-    Note: [FLOW-046] the latest path runs from
-    u_free_list.search_group[3]$_SDFF_PP0_/QN to
-    u_free_list.g_group[8].word[47]$_SDFF_PP1_/D
+estimate with 1 ps to spare. The latest path was the free list's
+search, from ``u_free_list.search_group[3]`` to
+``u_free_list.g_group[8].word[47]``.
 
 2. Results
 ==========

@@ -7,13 +7,11 @@ top-1: first synthesis of the top
 
 The top RTL of 6e8defc was synthesized with the slice as a black box,
 timed by the provisional slice views that the top's flow draws from
-the slice's ports and planned outline. The run ends with::
-
-    Note: [FLOW-040] 37335 cells, 9310 of them registers, area 143762.7;
-    the clock of 1176 ps is missed by 283 ps, at core_clk, by an estimate
-    of the layout (wires, clock tree, buffers at the ports)
-    Note: [FLOW-046] the latest path runs from
-    u_clock_divider.axi_phase$_DFF_P_/QN to axi_phase
+the slice's ports and planned outline. Synthesis gave 37,335 cells,
+9,310 of them registers, and by its own estimate of the layout missed
+the 1,176 ps clock by 283 ps on ``core_clk``. The latest path ran from
+the divider's ``u_clock_divider.axi_phase`` register to the
+``axi_phase`` port. The log lines are kept with the tools' excerpts.
 
 2. Findings
 ===========

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------
 # check_flow.tcl
-# Constraint, macro and supply checks of a saved stage
+# Constraint, placement and supply checks of a stage
 # ---------------------------------------------------------------------
 
 set stage   $::env(CHECK_STAGE)
@@ -145,6 +145,22 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 result macros [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [first_lines $problems] \
         : "[llength $macros] macros fixed in the core, apart, with their pins on tracks"}]
+
+# =====================================================================
+# Legal placement
+# =====================================================================
+
+# Overlaps, cells off their sites or rows, and cells in blockages. Only
+# a stage after detailed placement can pass.
+set placement_log $reports/check_flow_placement.log
+if {[regexp {^3_[1-4]_} $stage]} {
+    result placement 0 "$stage is not legalized yet"
+} elseif {[catch {tee -file $placement_log -quiet {check_placement -verbose}}]} {
+    set messages [complaints $placement_log]
+    result placement 0 "[llength $messages] messages: [first_lines $messages]"
+} else {
+    result placement 1 "check_placement is clean"
+}
 
 # =====================================================================
 # Supplies
