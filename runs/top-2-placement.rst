@@ -12,7 +12,9 @@ The slice was read through the views of slice-5 (abstract and Liberty
 of the placed slice), and the top's constraints were its flow
 constraints with ``scan_en`` and ``test_mode`` released at a 470 ps
 budget. All figures rest on the placed slice's views and on the
-memories' typical-only models, so they are estimates.
+memories' typical-only models, so they are estimates. A later
+``make all THREADS=8`` from the committed flow of 2c3b3f2 repeated
+both levels in 3 min 42 s with the same figures and the same views.
 
 Synthesis gave 37,123 cells, 9,310 of them registers, which is 1,123
 cells over the locked ceiling of 36,000 for the top's own logic.
