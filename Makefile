@@ -24,7 +24,7 @@ STAMPS    := $(LEVEL_DIR)/stamps
 
 .PHONY: all synth floorplan place report views clean help \
         check-flow check-floorplan check-floorplan-cases equivalence \
-        ci ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
+        ci ci-function ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
 
 help:
@@ -35,6 +35,7 @@ help:
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
 	@echo "make check-floorplan-cases  shows that each bad input fails"
 	@echo "make ci                     every CI step below, then fails if any failed"
+	@echo "make ci-function            testbench and mutants under the sign-off command"
 	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
 	@echo "make ci-floorplan           check-floorplan on the ci-flow slice"
@@ -297,17 +298,31 @@ ci-early:
 	echo "early sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
+# The testbench and its mutants run under the sign-off command at the
+# top, where the slice is tested in place. The slice's own configuration
+# is held to its lock and design description.
+ci-function:
+	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --only lock,design \
+	    --out build/signoff-function-slice; slice=$$?; \
+	signoff run signoff/mqm_top.toml -j $(CI_THREADS) --only lock,design,bench,mutants \
+	    --out build/signoff-function-top; top=$$?; \
+	echo "function sign-off: slice exit $$slice, top exit $$top"; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
 # Every step runs even after one has failed, so a CI log shows all
 # that failed.
-CI_STEPS := ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
+CI_STEPS := ci-function ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
 
 ci:
-	@failed=""; \
+	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed="$$failed $$step"; fi; \
 	    echo "=== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "$$passed passed, $$count failed"; \
 	[ -z "$$failed" ] || { echo "CI failed:$$failed"; exit 1; }
 
 # =====================================================================
