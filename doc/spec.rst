@@ -62,30 +62,45 @@ target queues. The top sets the packet's fan-out count from the sum of
 the eight reports.
 
 Egress sends four dequeue requests a cycle at the east end. The top
-routes each to its slice, and the slice answers from the head of the
-queue. A merge puts up to four slice responses a cycle on any free
-response lane, and the returned tag carries the requesting lane. Each
-multicast copy returned decrements its packet's count, and a count at
-zero is released on the south edge.
+queues each for its slice and sends requests to at most four slices in
+a cycle. Each slice answers from the head of the queue exactly three
+cycles later, so no more than four responses reach the top in one
+cycle, and the merge puts each on one of the four response lanes. The
+returned tag carries the requesting lane. Each multicast copy returned
+decrements its packet's count, and a count at zero is released on the
+south edge.
 
 1.3 Size
 --------
 
-The cell counts of both levels are set by the first synthesis and
-recorded in the run table. The estimates and locked ceilings are given
-in the next table.
+The sizes of both levels are given in the next table. The estimates
+are those of the requirements, with the design review's upper figure
+for the top. The planned size is the ``cells`` setting of the locked
+limits, twice the requirements' estimate, and the sign-off size check
+allows 1.5 times the planned size. Measured figures are synthesized
+cells from the runs named, as recorded in the run table.
 
-=============  ===================================  ==============
-Level          Estimate                             Locked ceiling
-=============  ===================================  ==============
-``mqm_slice``  24,000 cells                         48,000
-``mqm_top``    18,000 to 27,000 cells of its logic  36,000
-=============  ===================================  ==============
+=============  ===================  ========  ==========  =====================
+Level          Estimate             Planned   Size check  Measured (run)
+=============  ===================  ========  ==========  =====================
+``mqm_slice``  24,000               48,000    72,000      15,512 (slice-4)
+                                                          15,308 (slice-5)
+``mqm_top``    18,000 to 27,000     36,000    54,000      37,335 (top-1)
+               of its own logic                           37,123 (top-2)
+=============  ===================  ========  ==========  =====================
 
-The upper estimate of the top comes from the design review. The
-fan-out table with one set and four decrements a count in every cycle
-is about 14,800 cells, and the boundary registers and FIFOs add about
-12,000.
+The slice is well under its estimate with ``NODES`` at 1,024. ``NODES``
+cannot go higher with these macros (section 3), so it stays at 1,024,
+the largest value that the kit allows and the nearest to the estimate.
+The slice outline was set from the placed cell area instead (section
+5.1). Placed, the slice holds about 20,000 instances (20,035 in
+slice-5), taps and buffers included.
+
+The top's own logic is 1,123 cells over the planned 36,000 and inside
+the size check. A trial synthesis of each unit alone, with only a
+clock constraint, gave about 15,600 cells for the fan-out table and
+about 12,300 for the dispatch. These two units alone exceed the
+review's estimate of 27,000 for the whole top.
 
 2. Units and pipeline
 =====================
@@ -124,13 +139,16 @@ The top contains the units in the next table.
 Unit               Function
 =================  ========================================================================
 Admission          four input lanes, classification on bit 63, fan-out tag check
-Dispatch           eight per-slice unicast FIFOs taking up to four writes a cycle in lane
-                   order, one multicast FIFO, one broadcast a cycle
+Dispatch           two skid rows of one admission cycle each, eight per-slice unicast
+                   FIFOs of four entries taking up to four writes a cycle in lane order,
+                   one multicast FIFO of eight entries, one broadcast a cycle
 Fan-out table      256 counts and pending bits in flops, set from the eight ``cnt_``
                    reports, decremented by multicast responses, round-robin release
-Dequeue route      four lanes into eight per-slice request FIFOs, lane index appended to
-                   the egress tag
-Response merge     per-slice response buffers, round-robin merge onto any free lane
+Dequeue route      four lanes into eight per-slice request FIFOs of 16 entries, lane index
+                   appended to the egress tag, round-robin issue to at most four slices
+                   a cycle
+Response merge     one boundary register a slice, each response placed on the lane
+                   numbered by the responses of lower slices, descriptor rebuilt
 Configuration      AXI4-Lite endpoint on ``axi_clk``, one ``cfg_`` request at a time to a
                    slice, top registers
 Clock and reset    reset synchronizers, clock divider, reset distribution
@@ -154,7 +172,8 @@ next table.
 Cycle  Level   Step
 =====  ======  =================================================================
 t      top     handshake on lane *i*, input register loaded
-t+1    top     classified, the slice's FIFO bypassed, ``uc_`` register loaded
+t+1    top     classified, skid rows and the slice's FIFO bypassed, ``uc_``
+               register loaded
 t+2    slice   on the ``uc_`` pins, unicast input register and ``enq_`` register
                loaded from the pins
 t+3    slice   ``enq_valid`` on the pins, node appended at the end of the cycle
@@ -183,8 +202,9 @@ accepted in cycle *t* without contention are given in the next table.
 Cycle  Level   Step
 =====  ======  =================================================================
 t      top     handshake on lane *i*, input register loaded
-t+1    top     routed to its slice, response buffer entry reserved, ``deq_``
-               register loaded
+t+1    top     written to its slice's request FIFO (bypassed when empty), the
+               slice chosen among at most four this cycle, ``deq_`` register
+               loaded
 t+2    slice   on the ``deq_`` pins, input register loaded
 t+3    slice   queue head selected with forwarding, empty decided, bank and row
                captured by the node memory
@@ -192,19 +212,26 @@ t+4    slice   node read data through the 8:1 bank mux, ``rsp_`` register loaded
                head updated from the next pointer
 t+5    slice   ``rsp_`` on the pins
 t+5    top     boundary register loaded from the ``rsp_`` pins
-t+6    top     merged onto a free lane, ``eg_rsp`` register loaded
+t+6    top     placed on a lane, ``eg_rsp`` register loaded
 t+7    top     ``eg_rsp_valid`` on the east port
 =====  ======  =================================================================
 
-The slice answers every dequeue three cycles after it is on the
-``deq_`` pins and accepts one in every cycle. The top sends a request
-to a slice only after it has reserved an entry in that slice's response
-buffer, which makes a response credit unnecessary. An entry is
-reserved when the ``deq_`` register is loaded (end of *t*\ +1) and freed
-when the response leaves the buffer in *t*\ +6. The free is registered,
-so the entry can be reserved again at the end of *t*\ +7. To sustain
-one dequeue a cycle into one slice, its response buffer must therefore
-hold six entries, which is the depth the top uses.
+The slice accepts a dequeue in every cycle and answers each exactly
+three cycles after it is on the ``deq_`` pins. The route sends
+requests to at most four slices in a cycle. Each FIFO head counts the
+ready heads ahead of it in round-robin order and is sent when fewer
+than four are ahead, and the pointer then moves past the fourth slice
+sent, so a slice left out in one cycle is among the first in the next.
+Because every slice has the same fixed latency, the responses of one
+cycle are exactly the requests sent three cycles before, never more
+than four, and the four ``eg_rsp`` lanes always take them. The top
+therefore has no response buffers and the slice needs no response
+credit. This rests on the slice's fixed three-cycle latency, and a
+slice change that made the latency vary would need both again.
+
+A request FIFO holds 16 entries. ``eg_deq_ready`` falls when any FIFO
+lacks room for two more cycles of four requests, because the ready is
+registered.
 
 A dequeue of an empty queue is decided from the depth in cycle *t*\ +3.
 Nothing is read or freed, and the response carries ``rsp_empty``.
@@ -312,26 +339,24 @@ The flag is computed in cycle *c* from the count that includes every
 append up to *c*\ -1. A unicast append takes one node a cycle, and a
 multicast is accepted only if at least 64 nodes remain, so the first
 cycle with the flag high still has 63 available nodes. The unicasts
-that can still need a node are given in the next table, for a dispatch
-FIFO of *D* entries.
+that can still need a node are given in the next table.
 
 ===========================================================  ===========
 Where the unicast is                                          At most
 ===========================================================  ===========
 slice's unicast input register, appended in cycle *c*         1
 top's ``uc_`` register                                        1
-top's dispatch FIFO for the slice                             *D*
+top's unicast FIFO for the slice                              4
+top's two skid rows                                           8
 top's input register                                          4
 accepted in cycles *c* to *c*\ +2, before admission reacts    12
-total                                                         *D* + 18
+total                                                         30
 ===========================================================  ===========
 
-The reserve holds while *D* + 18 is at most 63, that is for a dispatch
-FIFO of up to 45 entries. The top uses 12 entries, so at most 30
-unicasts can still arrive, and 33 nodes of the reserve are left over.
-The sum is an upper bound, since ``adm_ready`` also stops admission
-when a FIFO lacks room for more descriptors. A deeper FIFO must be
-checked against this bound.
+At most 30 unicasts can still arrive, so 33 nodes of the reserve are
+left over. The sum is an upper bound, since ``adm_ready`` also stops
+admission when the skid rows fill. A deeper FIFO or more skid rows
+must be checked against the 63 available nodes.
 
 A unicast that still finds no free node is dropped and counted in
 ``UC_DROPS``. That happens only when admission ignores the flag.
@@ -380,11 +405,10 @@ pins and ORs a write into the old data. The project uses its own models
 of all three macros, with the LEF's pins. A write replaces the word,
 and reads have one cycle of latency.
 
-``NODES`` sets the bitmap and the bank depth used. It is planned at
-1,024 and will be set after the trial synthesis. The requirements
-accept 768 to 1,536, but eight 128-deep banks hold at most 1,024 nodes,
-so the usable range in this kit is 768 to 1,024 and the pointer stays
-10 bits wide.
+``NODES`` sets the bitmap and the bank depth used, and is 1,024. The
+requirements accept 768 to 1,536, but eight 128-deep banks hold at most
+1,024 nodes, so 1,024 is the largest value in this kit and the pointer
+stays 10 bits wide.
 
 4. Clocks, resets and modes
 ===========================
@@ -404,11 +428,14 @@ Both clocks share their rising edges, and paths between them are timed
 as synchronous. The generated clock is declared on the gate's output
 pin, not on the register.
 
-``axi_phase`` is a separate ``core_clk`` register with the same next
-state as ``div_open``. It is high in exactly the cycles that end on an
-``axi_clk`` edge, and is timed as a ``core_clk`` output as well as under
-the AXI budget, so a neighbour on ``core_clk`` can sample it in every
-cycle.
+``axi_phase`` is a register on ``axi_clk``. It is low during the AXI
+reset and toggles on every ``axi_clk`` rising edge after it, so a
+neighbour on ``core_clk`` sees it change after exactly the edges that
+are ``axi_clk`` edges. Because it changes only on those edges, it meets
+the AXI output budget and a ``core_clk`` output budget of 590 ps at
+once (+784 ps and +198 ps in top-2). The core logic takes the phase
+from a separate ``core_clk`` register (``axi_edge``) with the same next
+state as ``div_open``, which keeps the gate's enable lightly loaded.
 
 4.2 Resets
 ----------
@@ -423,8 +450,9 @@ ready logic takes the reset from the extra register, two cycles before
 the copies act, so that no port accepts a transfer into logic that is
 entering reset.
 
-``axi_rst_n`` alone resets the AXI endpoint and the divider, and holds
-``div_open`` at 1. The core reset leaves both running. While the core
+``axi_rst_n`` alone resets the AXI endpoint and the divider. It holds
+``div_open`` at 1, so ``axi_clk`` passes every pulse, and holds
+``axi_phase`` low. The core reset leaves both running. While the core
 is in reset, the endpoint accepts no new access, and an access that was
 accepted before the reset completes with SLVERR.
 
@@ -445,22 +473,28 @@ The slice is a rectangle of 1:1.8, taller than wide, at 48%
 utilization (standard cells and macros over the core). Its pins are on
 the south edge on M5, and its supply pins on M6. It routes on M1 to M6.
 
-The first outline assumes an average cell area of 0.134 um². That is
-what the kit's standard-cell LEF gives when about one cell in seven is
-a scan flop (``SDFHx1``, 1.35 x 0.27 um, 0.365 um²) and the rest average
-0.095 um², between ``NAND2xp5`` (0.058 um²) and ``AO22x1`` (0.131 um²).
 The macro area is
 
 - node banks, 8 x 8.36 x 33.6 = 2,247 um²
 - head memory, 16.72 x 84 = 1,404 um²
 - replica memories, 2 x 16.72 x 42 = 1,404 um²
 
-which is 5,056 um² in all. With 24,000 cells (3,216 um²) the core needs
-(3,216 + 5,056) / 0.48 = 17,234 um². At 1:1.8 that is 97.8 x 176.1 um,
-and the first outline is 98 x 176 um. Macros take 29% of it and
-standard cells 19%. Rounded to the placement grid, the die is
-98.28 x 176.58 um with a core margin of 1.08 um. The outline is set
-again at RTL freeze from the first full pass.
+which is 5,056 um² in all. The first outline assumed 24,000 cells of
+0.134 um² on average (3,216 um²), which is what the kit's standard-cell
+LEF gives when about one cell in seven is a scan flop (``SDFHx1``,
+0.365 um²) and the rest average 0.095 um². The core then needed
+(3,216 + 5,056) / 0.48 = 17,234 um², and the first die was
+98.28 x 176.58 um.
+
+The outline was set again from the first full placement (slice-1),
+whose standard cells took 2,739 um² and filled only 46.5% of that core.
+The core is sized for 48% from the placed areas, (2,739 + 5,056) / 0.48
+= 16,240 um², at a height of 1.80 times the width. Rounded to the
+placement grid it is 94.50 x 171.72 um (1,750 sites by 636 rows), and
+with a core margin of 1.08 um the die is 96.66 x 173.88 um. The placed
+slice fills 48.2% of it (slice-3 to slice-5). The macro script takes
+every position from the core and the macro sizes, so the outline is
+set in one place.
 
 5.2 Slice placement
 -------------------
@@ -483,67 +517,80 @@ about five hold buffers an input is kept in front of the macro pins.
 
 The top places the eight slices in two rows of four around a spine.
 The upper row is placed in R0 and the lower row in MX, so every slice's
-pins face the spine. Channels between slices are 12 um and hold no
-standard cells. The top routes on M1 to M7.
+pins face the spine. Channels between slices hold no standard cells.
+The top routes on M1 to M7.
 
-The outline is derived from the slice outline. Four slices and three
-channels are 4 x 98 + 3 x 12 = 428 um wide, and with a 6 um margin at
-each end for the port pins the die is 440 um wide. Two slices and the
-spine are 2 x 176 + 48 = 400 um high, and with the same margin the die
-is 412 um high.
+The floorplan script derives the outline from the slice's abstract.
+The settings are a 12 um channel, a 48 um spine and a 6 um edge
+margin, each rounded to the grids as follows.
 
-The spine's width is set by its wires, not its cells. The slices block
-M1 to M6, so every east-west bus runs inside the spine on M2, M4 and
-M6. Near the east end, the responses of up to six slices (67 bits
-each), the four admission lanes (65 bits each), the broadcast (62
-bits), the four dequeue lanes (13 bits each), the enqueue events and
-the configuration bus run side by side, about 900 wires. In 48 um, M4
-and M6 give 1,000 and 750 tracks, so these buses take a little over
-half of them. The top's logic, at about 2,400 to 5,100 um² for 18,000
-to 27,000 cells with its large share of flops, fills 12 to 25% of the
-spine's 20,500 um². These wire counts are estimates until the top is
-placed.
+- The core width is four slices and three channels,
+  4 x 96.66 + 3 x 12 = 422.64 um, plus one site for the slices' snap to
+  the pin tracks, rounded up to the site grid: 422.71 um.
+- The spine is 48 um rounded up to whole rows of 0.27 um, 48.06 um.
+  The core height is 2 x 173.88 + 48.06 = 395.82 um.
+- The margins are 6.048 um at the sides and 6.21 um at the top and
+  bottom, which gives a die of 434.81 x 408.24 um.
+- The columns step by the slice width plus the channel, rounded down
+  to the M5 pitch of 0.048 um, so every slice pin stays on the top's
+  tracks. The step is 108.624 um and each channel is 11.964 um.
 
-The slice origins of the first outline are given in the next table. The
-floorplan script derives them from the slice's LEF size, the channel
-width and the spine height, so they follow a change of the slice
-outline.
+The slice origins are given in the next table, with *k* the column, 0
+to 3 from west to east.
 
 =====================  =====  ===========  ============================
 Instances              Row    Orientation  Lower-left corner x, y (um)
 =====================  =====  ===========  ============================
-``u_slice0`` to ``3``  upper  R0           6 + 110 k, 230
-``u_slice4`` to ``7``  lower  MX           6 + 110 k, 6
+``u_slice0`` to ``3``  upper  R0           6.048 + 108.624 k, 228.15
+``u_slice4`` to ``7``  lower  MX           6.048 + 108.624 k, 6.21
 =====================  =====  ===========  ============================
 
-Here *k* is the column, 0 to 3 from west to east. With the slice
-rounded as in section 5.1 and every edge snapped to the site and row
-grid, the first top die is about 441 x 414 um.
+The spine runs from y = 180.09 to 228.15 um. Its width is set by its
+wires, not its cells. The slices block M1 to M6, so every east-west bus
+runs inside the spine on M2, M4 and M6. Near the east end, the
+responses of the six slices in the western columns (67 bits each), the
+four admission lanes (65 bits each), the broadcast (62 bits), the four
+dequeue lanes (13 bits each), the enqueue events and the configuration
+bus run side by side, about 900 wires. In 48 um, M4 and M6 give 1,000
+and 750 tracks, so these buses were planned to take a little over half
+of them. The top's cells (7,077 um² in top-2) fill about 35% of the
+spine's 20,300 um².
 
 Admission enters at the spine's west end and egress at its east end.
-Each column's dispatch FIFOs, request FIFOs and response buffers sit in
-the spine between that column's two slices. The fan-out table and the
-configuration logic sit near the center. The north and south ports
-reach the spine on M7 over the slices.
+The dispatch and request FIFOs, the response boundary registers, the
+fan-out table and the configuration logic are placed in the spine. The
+north and south ports reach the spine on M7 over the slices. In top-2,
+98% of the placed cells lie between x = 44 and 381 um and the channels
+stay empty. The trial global route of top-2 left 567 gcell edges over
+capacity on M2, M4 and M6, the fullest area at 103% of its capacity in
+the middle of the spine, so the spine's width stays open until the top
+is routed.
 
 5.4 Slice boundary budget
 -------------------------
 
 Every slice port other than ``rst_n`` is registered on both sides of
 the boundary, so each crossing is a single-cycle path from a register
-in one level to a register in the other. Of the 1,141 ps left after the setup
-uncertainty, the slice keeps about 300 ps for its port register and the
-route to its pin. The other 840 ps belong to the top, and the slice's
-constraints give them as an input and output delay of 840 ps at every
-pin. The longest routes at the top, from the ``enq_`` pins of the west
-column to the east port registers, are about 400 um.
+in one level to a register in the other. The usable cycle is the
+1,176 ps period less 35 ps of setup uncertainty, 1,141 ps. The slice
+keeps 361 ps of it for its port register and the route to its pin,
+and its constraints give the other 780 ps to the top as an input or
+output delay at every pin. The slice's share was 300 ps in the first
+placements, where the configuration read-data outputs were its worst
+paths (+51 ps in slice-3).
 
-The slice's ``rst_n`` is the one exception. The slice uses it directly
-as the synchronous reset of every register, so its fan-out tree needs
-most of the cycle. The top drives each slice's reset from its own
-register, which must be placed beside the slice's pin, and the slice's
-constraints give the pin an input delay of 300 ps. That leaves 841 ps
-for the reset tree inside the slice.
+The top's longest routes across the boundary, from the ``enq_`` pins of
+the west column to the east port registers, are about 400 um. Buffered
+M5 at the slow corner takes about 52 ps per 100 um, so such a route
+needs about 220 ps with the derate. That leaves the top's 780 ps
+ample room for its register and the logic in front of it.
+
+The slice's ``rst_n`` is the one exception. The slice uses it
+unregistered as the synchronous reset of every register, so its
+fan-out tree needs most of the cycle. The top drives each slice's
+reset from its own registered copy, which must be placed beside the
+slice's pin, and the slice's constraints give the pin an input delay of
+300 ps. That leaves 841 ps for the reset tree inside the slice.
 
 6. Power grid and IR drop
 =========================
@@ -603,10 +650,12 @@ valid and credit registers run ungated.
 Each slice has one clock gate near its root, opened by a registered
 input valid or by any internal activity, and gates below it for the
 free list, the queue state, the walker and the FIFOs. The top gates the
-fan-out table in 16 groups of 16 counts, each column's FIFOs and
-response buffers on their occupancy and incoming valid, and its wide
-boundary registers through gates driven by their valid bits. Every
-gate is ``mqm_clock_gate``, whose test pin is ``test_mode``.
+fan-out table in 16 groups of 16 counts, the dispatch and request
+FIFOs on their occupancy and incoming valid, and its wide registers
+(input lanes, skid rows, ``uc_`` and ``deq_`` registers, response
+boundary registers and ``eg_rsp`` registers) through gates driven by
+their valid bits. Every gate is ``mqm_clock_gate``, whose test pin is
+``test_mode``.
 
 A gate near the root lengthens the tree. The slice's root gate is
 balanced against its ungated input stage within the 290 ps budget.
@@ -654,7 +703,7 @@ is 7 bits (0 to 127) over all four pipes, so the slice needs
 count is still open (section 13).
 
 Each level places spare gates, about 0.5% of its cells, after global
-placement (about 120 in a slice of 24,000 cells). New flops join
+placement (about 100 in a slice of 20,000 placed instances). New flops join
 existing clock leaves and scan chains.
 
 11. Verification
@@ -702,12 +751,17 @@ Figure                              Target
 The sign-off command runs the testbench on the RTL and on the
 netlists, and measures coverage and mutants. It also checks
 equivalence, clock-domain crossings, timing in both modes at the slow
-and fast corners, the layout, the power grid and IR drop. The project's
-scripts cover the rest: the scan shift through every chain, a
-four-state simulation in which no control output is unknown after
-reset, flat timing across both levels, skew and insertion delay across
-both levels, the idle-to-full power ratio, utilization, and the SLVT
-share of at most 28% of cells per level.
+and fast corners, the layout, the power grid and IR drop. The
+testbench's four-state mode checks that no control output is unknown
+after reset, and the placement report gives utilization and the SLVT
+share, which must stay at or below 28% of cells per level (3.2% in
+slice-4).
+
+The rest is not yet measured. The scripts for flat timing across both
+levels, for skew and insertion delay across both levels and for the
+idle-to-full power ratio need the clock trees, and will be written
+with them. The scan shift simulation needs the stitched netlist of
+both levels.
 
 12. Departures from the architecture plan
 =========================================
@@ -721,13 +775,15 @@ No.  Decision                                             Reason
 ===  ===================================================  ==========================================================
 1    a two-bit ``pipe_id`` input at the top, routed to    Source ports are global (0 to 127). A slice can only
      every slice beside ``slice_id``                      recognise the ingress port for ECO A with the pipe number.
-2    ``axi_phase`` driven from a ``core_clk`` register,   Timed only under the AXI budget, it meets that budget
-     high in exactly the cycles that end on an            but is not valid within one ``core_clk`` cycle, and a
-     ``axi_clk`` edge, and timed as a ``core_clk``        neighbour on ``core_clk`` could not sample it reliably.
-     output beside the AXI budget
-3    the top reserves a response buffer entry before it   A slice held by a response credit has no way to stop the
-     sends each dequeue, the slice accepts every          dequeues that keep arriving, and would lose responses.
-     dequeue, and there is no response credit             The reservation bounds the responses in flight instead.
+2    ``axi_phase`` driven from an ``axi_clk`` register    Driven from ``core_clk`` and timed only under the AXI
+     that is low in the AXI reset and toggles on every    budget, it was not valid within one ``core_clk`` cycle,
+     ``axi_clk`` edge, timed under the AXI budget and as  and a ``core_clk`` neighbour could not sample it. Changing
+     a 590 ps ``core_clk`` output                         only on AXI edges, it meets both budgets.
+3    the top sends dequeues to at most four slices a      A slice held by a response credit has no way to stop the
+     cycle, the slice accepts every dequeue, and there    dequeues that keep arriving, and would lose responses.
+     is no response credit and no response buffer         With the slice's fixed three-cycle latency, at most four
+                                                          responses arrive in a cycle, and the four lanes take
+                                                          them.
 4    the AXI endpoint is reset by ``axi_rst_n`` only,     A core reset that also reset the endpoint would discard
      the divider keeps running in a core reset, no new    an accepted access and leave the AXI master waiting.
      access is accepted, and an accepted access
@@ -750,12 +806,17 @@ The known risks and their handling are given in the next table.
 =============================================  ==============================================================
 Risk                                           Handling
 =============================================  ==============================================================
-top's logic above the 18,000-cell estimate     the first synthesis sets the planned size, under the locked
-                                               ceiling of 36,000
+top's logic above its planned size             37,123 cells in top-2, 1,123 over the planned 36,000 and
+                                               inside the size check of 54,000. The fan-out table and the
+                                               dispatch are the largest units.
 node reads fan in from eight banks             banks clustered around the read mux, bank select registered,
                                                free search pipelined
-dispatch and response buses cross the spine    per-column FIFOs and buffers in the spine, registered at both
-                                               ends, spine width set by the wire count (section 5.3)
+dispatch and response buses cross the spine    registered at both ends, spine width set by the wire count
+                                               (section 5.3). Open: the trial global route of top-2 left
+                                               567 gcell edges over capacity in the spine.
+responses without buffers or credit            rests on the slice's fixed three-cycle dequeue latency
+                                               (section 2.4). A slice change that makes it vary must bring
+                                               back response buffers and a credit.
 dequeue loop and tail reuse at one cycle       state in flops, forwarding ahead of the bank address, banks
                                                beside the read mux
 5 and 7 cycle latencies                        stage tables of sections 2.3 and 2.4, measured by the workload
@@ -764,11 +825,14 @@ gating near the root                           one gate a slice, balanced agains
 macro timing rests on typical-only views       10% derate, figures marked as estimates
 hold at the macro pins                         about 50 ps an input at every corner, with room for buffers in
                                                front of the pins
+``scan_en`` at the top                         open. In top-2 it misses by 18 ps from the north port to the
+                                               lower row, because the slice's own tree takes 330 ps of its
+                                               361 ps share. It needs a tree that reaches the lower row
+                                               over the channels, or a smaller slice share.
 a slice receives a unicast in every cycle      its walker appends no replica and its walk credits run out, so
                                                broadcasts stop for every slice until the unicasts pause, at
                                                the latest when the slice raises its node-low flag
-``NODES`` above 1,024                          not possible with these macros, so the range is cut to 768 to
-                                               1,024
+``NODES`` above 1,024                          not possible with these macros, so ``NODES`` stays at 1,024
 ECO A skip report                              open. A skip must return the packet's 8-bit fan-out tag to the
                                                top, which needs at least 9 bits with its valid against four
                                                spare outputs, and the table's four decrement ports are taken
