@@ -19,7 +19,9 @@ was wrong but the design still worked.
 
 The findings on the architecture plan are given in the next table.
 Every testbench run compares every field of every response with the
-reference model, and the runs named below aim at the case itself.
+reference model, and the runs named below aim at the case itself. The
+clock-tree findings (R7, R8 and R10) have no measurement yet, because
+their scripts need the clock trees.
 
 ===  =================================  ========  ===================================  ===============================
 ID   Failing case                       Severity  Fix                                  Covered by
@@ -33,11 +35,12 @@ R2   With word-aligned lists and a      serious   The head is {count[4:0],      
      9-bit start, only 512 of 2,048               start[10:0]}, start in units of      groups with one replica in
      groups can hold one replica in               two records, up to 31 replicas a     every slice, groups 0 and
      slice 0.                                     group in a slice.                    2,047)
-R3   Responses tied to their            serious   The merge puts up to four            ``+test=workload``
-     requesting lane block a lane                 responses a cycle on any free        (``out_per_cycle``) and
-     whenever two lanes hit one slice             lane, and the returned tag carries   ``+test=lanes`` (two lanes to
-     (59% of cycles), so output falls             the lane index.                      one slice every cycle)
-     below four a cycle.
+R3   Responses tied to their            serious   The route sends dequeues to at most  ``+test=workload``
+     requesting lane block a lane                 four slices a cycle, so at most      (``out_per_cycle``) and
+     whenever two lanes hit one slice             four responses arrive together, and  ``+test=lanes`` (two lanes to
+     (59% of cycles), so output falls             the merge puts each on a lane of     one slice every cycle)
+     below four a cycle.                          its own. The returned tag carries
+                                                  the lane index.
 R4   A head write is a read and a       serious   A head access uses only cycles       ``+test=head_write`` (head
      write of a single-port macro. In             without a lookup, and the top        rewrites over AXI during
      a single free slot it delays the             holds broadcasts until it is done.   multicast at one a cycle)
@@ -55,29 +58,30 @@ R6   A 2:1 incast onto port 12 empties  serious   Each slice raises a registered
      broadcasts stop and every                    lookup reserves nodes and drops a
      admission lane blocks.                       multicast that does not fit,
                                                   counting it.
-R7   One tree balanced to the slice     serious   The top's registers are balanced     flat-timing and skew scripts,
-     pins clocks the top about 295 ps             to the slices' registers, with       first full pass
-     before the slices, and hold from             each slice pin a sink carrying the
+R7   One tree balanced to the slice     serious   The top's registers are balanced     not yet measured. The flat-timing
+     pins clocks the top about 295 ps             to the slices' registers, with       and skew scripts come with the
+     before the slices, and hold from             each slice pin a sink carrying the   clock trees.
      top to slice misses by about                 slice's insertion delay.
      267 ps.
-R8   With only the fan-out table        serious   FIFOs and buffers are gated on       idle-power script, both levels,
-     gated, the ungated clock load of             occupancy and incoming valid, and    both revisions
-     the top's boundary and FIFO flops            boundary registers load through
-     is 17 to 45% of full-load power.             gates driven by their valid bits.
+R8   With only the fan-out table        serious   FIFOs are gated on occupancy and     not yet measured. The idle-power
+     gated, the ungated clock load of             incoming valid, and boundary         script, for both levels, comes
+     the top's boundary and FIFO flops            registers load through gates         with the clock trees.
+     is 17 to 45% of full-load power.             driven by their valid bits.
 R9   A dequeue reaches the queue        moderate  ``eg_enq_valid`` is on the east      ``+test=workload``
      state two cycles after its                   port by *t*\ +4, and the figure is   (``uc_dequeueable_cycles``)
      handshake, so a 5-cycle target               measured on that event.
      counted from it holds for any
      design.
-R10  300 ps to a slice pin and 295 ps   moderate  270 ps to the slice pin and 290 ps   skew and insertion script
-     inside make exactly 595 ps, and              inside, 560 ps nominal and 588 ps
-     about 625 ps with the 5% late                derated.
+R10  300 ps to a slice pin and 295 ps   moderate  270 ps to the slice pin and 290 ps   not yet measured. The skew and
+     inside make exactly 595 ps, and              inside, 560 ps nominal and 588 ps    insertion script comes with the
+     about 625 ps with the 5% late                derated.                             clock trees.
      derate.
-R11  The fan-out table (about 14,800    moderate  None to the design. The first        cell count of the first
-     cells) and the boundary registers            synthesis sets the planned size,     synthesis, in the run table
-     and FIFOs (about 12,000) put the             and the locked ceiling of 36,000
-     top near 27,000 cells against                stands.
-     18,000.
+R11  The fan-out table (about 14,800    moderate  None to the design. The locked       runs top-1 and top-2 (37,335
+     cells) and the boundary registers            size of 36,000 stands, and the       and 37,123 cells), over 36,000
+     and FIFOs (about 12,000) put the             sign-off size check allows 1.5       and inside the size check. A
+     top near 27,000 cells against                times it.                            trial synthesis gave about
+     18,000.                                                                           15,600 for the fan-out table
+                                                                                       and 12,300 for the dispatch.
 ===  =================================  ========  ===================================  ===============================
 
 2. Review of the interface decisions
@@ -85,7 +89,7 @@ R11  The fan-out table (about 14,800    moderate  None to the design. The first 
 
 The findings that led to the interface specification's departures from
 the plan are given in the next table. Each fix is one of the decisions
-listed in the specification, section 12.
+listed in the specification, section 12, and all five are in the RTL.
 
 ===  =================================  ========  ===================================  ===============================
 ID   Failing case                       Severity  Fix                                  Covered by
@@ -96,20 +100,24 @@ S1   ECO A compares a replica's port    serious   A two-bit ``pipe_id`` input at
      pipe number a slice cannot tell              and read in ``STATUS``.              (``pipe_id`` changed in a core
      port 5 of pipe 0 from port 5 of                                                   reset, read in ``STATUS``)
      pipe 1.
-S2   ``axi_phase`` meets its 1,180 ps   serious   ``axi_phase`` comes from a           every testbench run (the AXI
-     AXI budget, but settles too late             ``core_clk`` register, high in       master follows ``axi_phase``
-     in a 1.176 ns cycle for a                    exactly the cycles that end on an    and checks that it alternates),
-     ``core_clk`` neighbour that                  ``axi_clk`` edge, and is also        and the port budgets at
-     samples it in every cycle.                   timed as a ``core_clk`` output.      sign-off
-S3   A slice out of response credit     serious   The top reserves a response buffer   ``+test=lanes`` (eight
-     must hold its responses, but it              entry before it sends each           dequeues each to slices 0 to 3
-     cannot stop the dequeues that                dequeue, the slice accepts every     in consecutive cycles, then one
-     keep arriving, so a burst to one             dequeue, and there is no response    a cycle to slices 4 to 7)
-     slice loses responses.                       credit.
+S2   ``axi_phase`` meets its 1,180 ps   serious   ``axi_phase`` comes from an          every testbench run (the AXI
+     AXI budget, but settles too late             ``axi_clk`` register that is low in  master follows ``axi_phase``,
+     in a 1.176 ns cycle for a                    the AXI reset and toggles on every   and the bench checks that it
+     ``core_clk`` neighbour that                  ``axi_clk`` edge. It is also timed   alternates and is low in the AXI
+     samples it in every cycle.                   as a 590 ps ``core_clk`` output.     reset), and run top-2 (+784 ps
+                                                                                       on ``axi_clk``, +198 ps on the
+                                                                                       590 ps budget)
+S3   A slice out of response credit     serious   The top sends dequeues to at most    ``+test=lanes`` (eight
+     must hold its responses, but it              four slices a cycle and each slice   dequeues each to slices 0 to 3
+     cannot stop the dequeues that                answers exactly three cycles later,  in consecutive cycles, then one
+     keep arriving, so a burst to one             so at most four responses arrive in  a cycle to slices 4 to 7) and
+     slice loses responses.                       a cycle and the four lanes take      ``+test=workload``
+                                                  them. There is no response credit    (``out_per_cycle``)
+                                                  and no response buffer.
 S4   A core reset alone resets the AXI  serious   The endpoint is reset by             ``+test=resets`` (core reset
-     endpoint too, discards an                    ``axi_rst_n`` only. In a core        with a slice read in flight,
-     accepted access and leaves the               reset the divider keeps running,     expecting SLVERR)
-     AXI master waiting forever.                  no new access is accepted, and an
+     endpoint too, discards an                    ``axi_rst_n`` only. In a core        with a slice read and a head
+     accepted access and leaves the               reset the divider keeps running,     write in flight, expecting
+     AXI master waiting forever.                  no new access is accepted, and an    SLVERR)
                                                   accepted one completes with SLVERR.
 S5   Software moves group 5's list and  serious   Before a replica access the top      ``+test=replica_move`` (group
      reuses its old records for                   holds broadcasts until the slice's   5 moved and its old records
