@@ -452,9 +452,10 @@ entering reset.
 
 ``axi_rst_n`` alone resets the AXI endpoint and the divider. It holds
 ``div_open`` at 1, so ``axi_clk`` passes every pulse, and holds
-``axi_phase`` low. The core reset leaves both running. While the core
-is in reset, the endpoint accepts no new access, and an access that was
-accepted before the reset completes with SLVERR.
+``axi_phase`` low. The core reset leaves the endpoint and the divider
+running. While the core is in reset, the endpoint accepts no new
+access, and an access that was accepted before the reset completes
+with SLVERR.
 
 4.3 Modes
 ---------
