@@ -94,8 +94,8 @@ set_input_delay  {*}$axi -min 0    $axi_in
 set_output_delay {*}$axi -max 1180 $axi_out
 set_output_delay {*}$axi -min 0    $axi_out
 
-# axi_phase comes from a core_clk register, and a core_clk neighbour
-# samples it every cycle, so it is also timed as a core_clk output.
+# A core_clk neighbour samples axi_phase on every edge to find the
+# axi_clk edges, so it is also timed as a core_clk output.
 set phase [get_ports axi_phase]
 set_output_delay {*}$core -max 590 -add_delay $phase
 set_output_delay {*}$core -min 0   -add_delay $phase
