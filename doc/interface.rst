@@ -21,18 +21,18 @@ high in cycle *t*. Every output is driven from a register, and every
 
 A descriptor is 64 bits. Its fields are given in the next table.
 
-=======  ====================================  ==================================
-Bits     Unicast                               Multicast
-=======  ====================================  ==================================
-63       0                                     1
-62:60    class                                 class
-59:49    destination port in 53:49, 59:54 zero group (0 to 2,047)
-48:42    source port (global, 0 to 127)        source port (global, 0 to 127)
-41:34    metadata                              fan-out tag (0 to 255)
-33:20    length in bytes                       length in bytes
-19:18    reserved                              reserved
-17:0     shared-buffer pointer                 shared-buffer pointer
-=======  ====================================  ==================================
+=======  ========================================  ================================
+Bits     Unicast                                   Multicast
+=======  ========================================  ================================
+63       0                                         1
+62:60    class                                     class
+59:49    destination port in 53:49, 59:54 zero     group (0 to 2,047)
+48:42    source port (global, 0 to 127)            source port (global, 0 to 127)
+41:34    metadata                                  fan-out tag (0 to 255)
+33:20    length in bytes                           length in bytes
+19:18    reserved                                  reserved
+17:0     shared-buffer pointer                     shared-buffer pointer
+=======  ========================================  ================================
 
 The block ignores bits 19:18 on input and drives them low on output.
 A unicast's bits 59:54 are ignored.

@@ -34,7 +34,7 @@ Path                                                       Slack     Cause
 port ``cfg_valid`` to ``cfg_addr_q[0]``                     +98 ps   the port loads some 50 data registers' enables
 ``u_dequeue.pending_valid`` to ``u_free_list.free_count``  +154 ps   ripple of full adders, 22 cells deep
 ``u_head_ram.u_macro`` to ``u_lookup.spare_count[9]``      +183 ps   head read (240 ps with derate), then a sum
-``deq_select_q[19]`` to ``u_bank4`` ``ren_in``            +174 ps   queue select, empty test and bank decode,
+``deq_select_q[19]`` to ``u_bank4`` ``ren_in``             +174 ps   queue select, empty test and bank decode,
                                                                      16 cells
 =========================================================  ========  ==============================================
 
