@@ -28,8 +28,9 @@ STAMPS    := $(LEVEL_DIR)/stamps
 .DEFAULT_GOAL := help
 
 help:
-	@echo "make synth|floorplan|place|report|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
+	@echo "make synth|floorplan|place|report|cts|grt|route|final|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
 	@echo "make all                    every result of both levels, with the slice's views"
+	@echo "make signoff                both levels to GDS, then the sign-off run of each (not CI)"
 	@echo "make check-flow             constraint, placement and supply checks of a level"
 	@echo "make equivalence            last netlist of a level against its RTL"
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
@@ -78,9 +79,10 @@ DEF_SCRIPT    := $(CURDIR)/flow/common/write_def.tcl
 REPORT_SCRIPT := $(CURDIR)/flow/common/report_place.tcl
 IMAGE_SCRIPT  := $(CURDIR)/flow/common/save_image.tcl
 VIEW_SCRIPT   := $(CURDIR)/flow/common/write_views.tcl
+FINAL_SCRIPT  := $(CURDIR)/flow/common/report_final.tcl
 
-# The views of a block are taken from this stage, and later from the
-# routed one.
+# The views of a block are taken from this stage. A level's settings
+# name 6_final once it is routed.
 VIEW_SOURCE  ?= 3_place
 VIEW_CORNERS := slow typical fast
 VIEW_FILES   := $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
@@ -89,12 +91,23 @@ PLACE_PATTERNS := PLACE_% GPL_% %_PLACEMENT_ARGS CELL_PAD_% ENABLE_DPO DPO_% \
                   %_GLOBAL_PLACE_SKIP_IO_TCL %_GLOBAL_PLACE_TCL %_IO_PLACEMENT_TCL \
                   %_RESIZE_TCL %_DETAIL_PLACE_TCL IO_PLACER_% PLACE_PINS_ARGS \
                   DONT_BUFFER_PORTS BUFFER_PORTS_ARGS TNS_END_PERCENT SCAN_%
+CTS_PATTERNS   := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+                  FLOW_SDC_FILE
+GRT_PATTERNS   := GLOBAL_ROUTE_% %_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR \
+                  SKIP_ANTENNA_REPAIR% FASTROUTE_TCL
+ROUTE_PATTERNS := DETAILED_ROUTE_% %_DETAIL_ROUTE_TCL %_FILLCELL_TCL MAX_REPAIR_ANTENNAS_%
+FINAL_PATTERNS := USE_FILL %_DENSITY_FILL_TCL %_FINAL_REPORT_TCL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 SYNTH_VARS     := DESIGN_NAME VERILOG_FILES SDC_FILE FUNC_SDC_FILE SYNTH_BLACKBOXES SLOW_LIB_FILES \
                   PROJECT_DONT_USE TECH_LEF SC_LEF ADDITIONAL_LEFS SYNTH_SCRIPT SYNTH_VERSION \
                   PRE_SYNTH_SCRIPT
 PLACE_VARS     := $(filter $(PLACE_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT
-FLOORPLAN_VARS := $(filter-out $(PLACE_VARS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT
+CTS_VARS       := $(filter $(CTS_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION
+GRT_VARS       := $(filter $(GRT_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION
+ROUTE_VARS     := $(filter $(ROUTE_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION
+FINAL_VARS     := $(filter $(FINAL_PATTERNS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT FINAL_SCRIPT
+LATER_VARS     := $(CTS_VARS) $(GRT_VARS) $(ROUTE_VARS) $(FINAL_VARS)
+FLOORPLAN_VARS := $(filter-out $(PLACE_VARS) $(LATER_VARS),$(CONFIG_VARS)) ROUTER_VERSION DEF_SCRIPT
 REPORT_VARS    := REPORT_SCRIPT IMAGE_SCRIPT
 VIEW_VARS      := VIEW_SCRIPT VIEW_SOURCE VIEW_CORNERS
 
@@ -102,13 +115,29 @@ SYNTH_KEY     := $(call stage_key,synth,$(LEVEL),$(SYNTH_VARS))
 FLOORPLAN_KEY := $(call stage_key,floorplan,$(SYNTH_KEY),$(FLOORPLAN_VARS))
 PLACE_KEY     := $(call stage_key,place,$(FLOORPLAN_KEY),$(PLACE_VARS))
 REPORT_KEY    := $(call stage_key,report,$(PLACE_KEY),$(REPORT_VARS))
-VIEWS_KEY     := $(call stage_key,views,$(PLACE_KEY),$(VIEW_VARS))
+CTS_KEY       := $(call stage_key,cts,$(PLACE_KEY),$(CTS_VARS))
+GRT_KEY       := $(call stage_key,grt,$(CTS_KEY),$(GRT_VARS))
+ROUTE_KEY     := $(call stage_key,route,$(GRT_KEY),$(ROUTE_VARS))
+FINAL_KEY     := $(call stage_key,final,$(ROUTE_KEY),$(FINAL_VARS))
 
 SYNTH_STAMP        := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP    := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 PLACE_STAMP        := $(STAMPS)/place.$(PLACE_KEY)
 REPORT_STAMP       := $(STAMPS)/report.$(REPORT_KEY)
-VIEWS_STAMP        := $(STAMPS)/views.$(VIEWS_KEY)
+CTS_STAMP          := $(STAMPS)/cts.$(CTS_KEY)
+GRT_STAMP          := $(STAMPS)/grt.$(GRT_KEY)
+ROUTE_STAMP        := $(STAMPS)/route.$(ROUTE_KEY)
+FINAL_STAMP        := $(STAMPS)/final.$(FINAL_KEY)
+
+# Views follow the stage that they are taken from
+ifeq ($(VIEW_SOURCE),6_final)
+VIEW_STAMP_BEFORE := $(FINAL_STAMP)
+VIEWS_KEY         := $(call stage_key,views,$(FINAL_KEY),$(VIEW_VARS))
+else
+VIEW_STAMP_BEFORE := $(PLACE_STAMP)
+VIEWS_KEY         := $(call stage_key,views,$(PLACE_KEY),$(VIEW_VARS))
+endif
+VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_KEY)
 
 # =====================================================================
 # Stock flow
@@ -133,9 +162,14 @@ synth:        $(SYNTH_STAMP)
 floorplan:    $(FLOORPLAN_STAMP)
 place:        $(PLACE_STAMP)
 report:       $(REPORT_STAMP)
+cts:          $(CTS_STAMP)
+grt:          $(GRT_STAMP)
+route:        $(ROUTE_STAMP)
+final:        $(FINAL_STAMP)
 views:        $(VIEWS_STAMP)
 
-LATER_STAMPS := $(STAMPS)/place.* $(STAMPS)/report.* $(STAMPS)/views.*
+ROUTE_STAMPS := $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.*
+LATER_STAMPS := $(STAMPS)/place.* $(STAMPS)/report.* $(STAMPS)/views.* $(ROUTE_STAMPS)
 
 $(SYNTH_STAMP):
 	rm -rf $(SYNTH_DIR) $(STAMPS)/*
@@ -167,10 +201,41 @@ $(REPORT_STAMP): | $(PLACE_STAMP)
 	sed -n '/Final congestion report/,/^Total/p' $(LOGS)/3_report.log
 	touch $@
 
+# =====================================================================
+# Clock tree and routing
+# =====================================================================
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(ROUTE_STAMPS) $(STAMPS)/views.*
+	$(ORFS) do-cts
+	touch $@
+
+# Global routing stops here, so that overflow can be judged before the
+# detailed router starts.
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(ORFS) do-grt
+	sed -n '/Final congestion report/,/^Total/p' $(LOGS)/5_1_grt.log
+	touch $@
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_* \
+	    $(STAMPS)/route.* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(RESULTS)/6_* $(STAMPS)/final.* $(STAMPS)/views.*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(ORFS) run RUN_SCRIPT=$(FINAL_SCRIPT) RUN_LOG_NAME_STEM=6_summary
+	cat $(REPORTS)/final_summary.rpt
+	touch $@
+
 # Each corner's timing view is written in a session of its own, since
 # with several corners loaded every view takes the slow corner's
 # clock-to-output times.
-$(VIEWS_STAMP): | $(PLACE_STAMP)
+$(VIEWS_STAMP): | $(VIEW_STAMP_BEFORE)
 	rm -f $(VIEW_FILES) $(STAMPS)/views.*
 	for corner in $(VIEW_CORNERS); do \
 	    $(ORFS) run RUN_SCRIPT=$(VIEW_SCRIPT) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner \
@@ -289,7 +354,7 @@ ci-equiv:
 # into the slices are judged too. Both runs go ahead, and either
 # verdict FAIL or ERROR fails the target.
 ci-early:
-	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) views
+	$(SUBMAKE) LEVEL=mqm_slice BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) VIEW_SOURCE=3_place views
 	$(SUBMAKE) LEVEL=mqm_top BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) synth
 	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --early $(CI_SLICE)/3_place.def \
 	    --out build/signoff-early-slice; slice=$$?; \
@@ -330,8 +395,27 @@ ci:
 # =====================================================================
 
 all:
-	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) report views
-	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) report
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) report final views
+	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) report final
+
+# =====================================================================
+# Sign-off
+# =====================================================================
+
+# Both levels to GDS, then a whole sign-off run of each, slice first,
+# since the top's levels check reads the slice's run. A whole run
+# needs up to 36 GB, so the two never overlap. Not part of CI.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_SLICE   := build/signoff-slice-full
+SIGNOFF_TOP     := build/signoff-top-full
+
+signoff:
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(SIGNOFF_THREADS) final views
+	$(SUBMAKE) LEVEL=mqm_top THREADS=$(SIGNOFF_THREADS) final
+	@signoff run signoff/mqm_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_SLICE); slice=$$?; \
+	signoff run signoff/mqm_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP); top=$$?; \
+	echo "sign-off: slice exit $$slice, top exit $$top"; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 clean:
 	rm -rf $(LEVEL_DIR)

@@ -13,13 +13,16 @@ source $::env(FUNC_SDC_FILE)
 # Test inputs
 # =====================================================================
 
-# scan_en and test_mode are released, so that the flow times and
-# repairs the shift paths and the clock gates' test inputs at core_clk.
-# Sign-off's own modes hold them by case analysis. They take the budget
-# of the other slice inputs.
-set test_in [get_ports {scan_en test_mode}]
-unset_case_analysis $test_in
+# scan_en is released, so that the flow times and repairs the shift
+# paths at core_clk. Sign-off's own modes hold it by case analysis. It
+# takes the budget of the other slice inputs.
+#
+# test_mode stays at 0. It is static in both sign-off modes, and
+# released it put a false 1,176 ps path on the root clock gate's test
+# input, which is clocked some 200 ps ahead of the registers.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
 
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 780 $test_in
-set_input_delay {*}$core -min 0   $test_in
+set_input_delay {*}$core -max 780 $scan_enable
+set_input_delay {*}$core -min 0   $scan_enable

@@ -44,11 +44,39 @@ export PROJECT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/set_rc.tcl
 
 # =====================================================================
+# Clock tree
+# =====================================================================
+
+# An LVT BUFx12 tree on the M5 wire values (set_rc.tcl) keeps the
+# insertion inside 290 ps. RVT buffers gave 383 to 404 ps at SS.
+# The skew bound keeps the builder from spending skew on slack.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+
+# Port budgets follow the built tree, so repair waits until the hook
+# has read the constraints again. The stock flow unsets SDC_FILE by
+# then, so the hook takes the path under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/cts_post.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# The memories' hold checks want about 50 ps at every corner, and a
+# block's hold reads a few ps worse at the top than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# =====================================================================
 # Routing
 # =====================================================================
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# =====================================================================
+# Finish
+# =====================================================================
+
+# The fakeregfile has no layout, like the fakerams
+export GDS_ALLOW_EMPTY = fake.*
 
 # =====================================================================
 # Scan

@@ -52,3 +52,11 @@ export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 4
+
+# =====================================================================
+# Views
+# =====================================================================
+
+# The top reads the routed slice. CI takes its views from the placed
+# one on the command line.
+VIEW_SOURCE ?= 6_final

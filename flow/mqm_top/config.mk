@@ -46,6 +46,7 @@ export SLICE_RTL        = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
 export SLICE_OUTLINE    = 98 176
 
 export ADDITIONAL_LEFS += $(SLICE_LEF)
+export ADDITIONAL_GDS   = $(SLICE_RESULTS)/6_final.gds
 export SLOW_LIB_FILES  += $(SLICE_VIEWS)/mqm_slice_slow.lib
 export FAST_LIB_FILES  += $(SLICE_VIEWS)/mqm_slice_fast.lib
 
