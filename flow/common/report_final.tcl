@@ -24,6 +24,20 @@ report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew ca
     > $reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 > $reports/final_hold.rpt
 
+# Worst endpoints, one path each: setup at the slow corner, hold at the
+# fast one
+set endpoints [open $reports/final_endpoints.rpt w]
+foreach {corner delay} {slow max fast min} {
+    puts $endpoints "$corner $delay"
+    foreach path_end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 30 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        puts $endpoints [format "%9.1f  %-60s %s" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+close $endpoints
+
 set lines {}
 foreach corner {slow fast} {
     lappend lines [format "%-26s %9.1f ps" "setup WNS, $corner" [worst_slack -corner $corner -max]]
