@@ -689,44 +689,110 @@
     axi_wait_all();
     if (s_node_low[3] !== 1'b1) fail("adm_node_low[3] low with no free node");
 
+    fill_other_slices();
     saturate_counters();
-    model.exact_avail[3] = -1;
+    recover_slices(40);
+    for (int slice = 0; slice < SLICES; slice++) model.exact_avail[slice] = -1;
     quiesce("exhaust");
   endtask
 
   // ---------------------------------------------------------------------
-  // Drop counters past their 16-bit limit
+  // Every slice out of nodes, drop counters past 16 bits, recovery
   // ---------------------------------------------------------------------
 
   localparam int COUNT_LIMIT = 65535;
 
-  task automatic check_drop_counters(string label);
-    step(60);
-    expect_reg(slice_base(3) + 18'h3000, 0);
-    check_reg(slice_base(3) + 18'h3004);
-    check_reg(slice_base(3) + 18'h3008);
-    check_reg(18'h00008);
-    axi_wait_all();
-    $display("%s: MC_DROPS %0d, UC_DROPS %0d, TAG_ERRORS %0d", label,
-             model.mc_drops[3], model.uc_drops[3], model.tag_errors);
+  // Unicasts from a list of slices, four lanes a cycle, against
+  // adm_node_low where needed. None of them may be dropped.
+  task automatic send_unicasts(int slices [$]);
+    int lane = 0;
+    adm_bundle_t b = '0;
+    b.force_low = 1'b1;
+    foreach (slices[i]) begin
+      b.valid[lane] = 1'b1;
+      b.desc[64 * lane +: 64] = uc_for_queue(32 * slices[i] + i % 32);
+      lane++;
+      if (lane == 4 || i == slices.size() - 1) begin
+        adm_script.push_back(b);
+        b = '0;
+        b.force_low = 1'b1;
+        lane = 0;
+      end
+    end
+    wait_scripts();
   endtask
 
-  // Slice 3 has no free node, so a multicast to group 40, whose replicas
-  // are all in slice 3, is dropped there and released with no copy. Each
-  // cycle carries one such multicast, two more with its tag and one
-  // unicast to slice 3, which is dropped. This takes about 66,000 cycles.
+  task automatic expect_free_nodes(int count);
+    for (int slice = 0; slice < SLICES; slice++) expect_reg(slice_base(slice) + 18'h3000, count);
+    axi_wait_all();
+  endtask
+
+  // Slice 3 is already full. The others get exactly as many unicasts as
+  // they have free nodes, interleaved so each cycle reaches four slices.
+  task automatic fill_other_slices();
+    int left [SLICES];
+    int slices [$];
+    bit more = 1'b1;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      left[slice] = slice == 3 ? 0 : model.free_nodes(slice);
+      check_reg(slice_base(slice) + 18'h3000);
+    end
+    axi_wait_all();
+    while (more) begin
+      more = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (left[slice] > 0) begin
+          slices.push_back(slice);
+          left[slice]--;
+          more = 1'b1;
+        end
+      end
+    end
+    send_unicasts(slices);
+    step(40);
+    expect_free_nodes(0);
+    for (int slice = 0; slice < SLICES; slice++) model.exact_avail[slice] = 0;
+  endtask
+
+  task automatic check_drop_counters(string label);
+    step(60);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_reg(slice_base(slice) + 18'h3000, 0);
+      check_reg(slice_base(slice) + 18'h3004);
+      check_reg(slice_base(slice) + 18'h3008);
+    end
+    check_reg(18'h00008);
+    axi_wait_all();
+    $display("%s: slice 3 MC_DROPS %0d, UC_DROPS %0d, slice 0 MC_DROPS %0d, UC_DROPS %0d, TAG_ERRORS %0d",
+             label, model.mc_drops[3], model.uc_drops[3], model.mc_drops[0], model.uc_drops[0], model.tag_errors);
+  endtask
+
+  // With no free node anywhere, a multicast to group 41 (one replica in
+  // every slice) is dropped in all eight and released with no copy. Each
+  // cycle carries one such multicast, a second with its tag, a unicast to
+  // slice 3 and a unicast to one of the other slices in turn, and every
+  // unicast is dropped. This takes about 66,000 cycles.
   task automatic saturate_counters();
-    int mc_needed;
-    int uc_needed;
+    int others [7] = '{0, 1, 2, 4, 5, 6, 7};
+    int least_mc = COUNT_LIMIT;
+    int most_mc  = 0;
     int pause_at;
     int total;
     int sent = 0;
 
-    model.exact_avail[3] = 0;
-    mc_needed = COUNT_LIMIT - model.mc_drops[3];
-    uc_needed = COUNT_LIMIT - model.uc_drops[3];
-    pause_at  = (mc_needed < uc_needed ? mc_needed : uc_needed) - 4;
-    total     = (mc_needed > uc_needed ? mc_needed : uc_needed) + 20;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (model.mc_drops[slice] < least_mc) least_mc = model.mc_drops[slice];
+      if (model.mc_drops[slice] > most_mc) most_mc = model.mc_drops[slice];
+    end
+    pause_at = COUNT_LIMIT - most_mc;
+    if (COUNT_LIMIT - model.uc_drops[3] < pause_at) pause_at = COUNT_LIMIT - model.uc_drops[3];
+    if (COUNT_LIMIT - model.tag_errors < pause_at) pause_at = COUNT_LIMIT - model.tag_errors;
+    pause_at -= 4;
+    total = COUNT_LIMIT - least_mc;
+    if (COUNT_LIMIT - model.uc_drops[3] > total) total = COUNT_LIMIT - model.uc_drops[3];
+    if (COUNT_LIMIT - model.tag_errors > total) total = COUNT_LIMIT - model.tag_errors;
+    total += 20;
 
     while (sent < total) begin
       int tag;
@@ -749,20 +815,67 @@
 
       b.valid     = 4'hF;
       b.force_low = 1'b1;
-      b.drop[1]   = 1'b1;
-      b.desc[63:0]    = random_mc(40, tag);
+      b.drop      = 4'b1010;
+      b.desc[63:0]    = random_mc(41, tag);
       b.desc[127:64]  = uc_for_queue(96 + sent % 32);
-      b.desc[191:128] = random_mc(40, tag);
-      b.desc[255:192] = random_mc(40, tag);
+      b.desc[191:128] = random_mc(41, tag);
+      b.desc[255:192] = uc_for_queue(32 * others[sent % 7] + sent % 32);
       adm_script.push_back(b);
       sent++;
       step(1);
     end
     wait_scripts();
     check_drop_counters("past the limit");
-    if (model.mc_drops[3] != COUNT_LIMIT || model.uc_drops[3] != COUNT_LIMIT || model.tag_errors != COUNT_LIMIT) begin
-      fail("bench: a drop counter did not reach its limit");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (model.mc_drops[slice] != COUNT_LIMIT) fail($sformatf("bench: MC_DROPS of slice %0d short of its limit", slice));
     end
+    if (model.uc_drops[3] != COUNT_LIMIT || model.tag_errors != COUNT_LIMIT) begin
+      fail("bench: UC_DROPS or TAG_ERRORS short of its limit");
+    end
+  endtask
+
+  // Dequeue some nodes in every slice, then fill exactly the room they
+  // leave, so the slices allocate again after running dry.
+  task automatic recover_slices(int count);
+    int slices [$];
+    longint start = cyc;
+
+    for (int k = 0; k < count; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        deq_bundle_t d = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          int slice = 4 * half + lane;
+          int q = -1;
+          for (int lq = 0; lq < 32 && q < 0; lq++) begin
+            if (model.visible(32 * slice + lq) > 0) q = 32 * slice + lq;
+          end
+          if (q < 0) begin
+            fail($sformatf("bench: no visible node left in slice %0d", slice));
+            return;
+          end
+          d.valid[lane] = 1'b1;
+          d.queue[8 * lane +: 8] = 8'(q);
+        end
+        deq_script.push_back(d);
+        wait_scripts();
+      end
+    end
+    while (model.total_requests() > 0) begin
+      step(1);
+      if (cyc - start > 5000) begin
+        fail("dequeues of full slices never answered");
+        finish_bench();
+      end
+    end
+    step(20);
+    expect_free_nodes(count);
+
+    for (int k = 0; k < count; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) slices.push_back(slice);
+    end
+    send_unicasts(slices);
+    step(40);
+    expect_free_nodes(0);
   endtask
 
   // =====================================================================
@@ -802,6 +915,16 @@
     end
     drain();
     if (model.total_requests() != 0) fail("responses lost in the append and dequeue overlap");
+
+    // every queue, now drained, must answer empty
+    for (int round = 0; round < QUEUES / 4; round++) begin
+      deq_bundle_t d = '0;
+      d.valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) d.queue[8 * lane +: 8] = 8'(4 * round + lane);
+      deq_script.push_back(d);
+    end
+    wait_scripts();
+    step(12);
   endtask
 
   task automatic test_lanes();
@@ -1094,6 +1217,21 @@
     axi_wait_all();
     for (int s = 0; s < SLICES; s++) check_reg(slice_base((s + 3) % SLICES) + 18'h2000 + 18'(4 * (100 + s)));
     axi_wait_all();
+
+    // words 512 apart, written in turn, each read back after the other
+    for (int s = 0; s < SLICES; s++) begin
+      bit [17:0] low  = slice_base(s) + 18'h2000 + 18'(4 * (200 + s));
+      bit [17:0] high = low + 18'(4 * 512);
+      write_reg(low, 32'h1357_9BDF);
+      write_reg(high, 32'hECA8_6420);
+      check_reg(low);
+      check_reg(high);
+      axi_wait_all();
+      write_reg(low, 32'h0F1E_2D3C);
+      check_reg(high);
+      check_reg(low);
+      axi_wait_all();
+    end
 
     // a read and a write in one cycle, then back-pressure on both responses
     void'(axi_push(1'b1, slice_base(2) + 18'(4 * 300), 32'h0000_0ABC, 4'hF, CHECK_MODEL, 0));
