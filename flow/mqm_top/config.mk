@@ -88,3 +88,11 @@ export PLACE_TIMING_TCL     = $(TOP_FLOW_DIR)/slice_latency.tcl
 # The top's own chains are 32 to 35 of the 36 scan ports.
 export SCAN_CHAINS      = 4
 export SCAN_FIRST_CHAIN = 32
+
+# =====================================================================
+# Clock tree
+# =====================================================================
+
+# The AXI inputs lost 26 ps of hold at the fast corner between the
+# repair after global routing and the extracted layout.
+export HOLD_SLACK_MARGIN = 30
