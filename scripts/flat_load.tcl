@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------
+# flat_load.tcl
+# Top and slice netlists linked flat, with parasitics
+# ---------------------------------------------------------------------
+
+if {[info commands suppress_message] ne ""} {
+    suppress_message STA 1212
+}
+
+# =====================================================================
+# Netlists
+# =====================================================================
+
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design mqm_top
+
+set slices [lsort [lmap cell [get_cells -filter "ref_name == mqm_slice" *] {get_full_name $cell}]]
+if {[llength $slices] != 8} {
+    puts "FLAT-ERROR expected 8 slices, found [llength $slices]: $slices"
+    exit 2
+}
+
+# =====================================================================
+# Parasitics
+# =====================================================================
+
+foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+read_spef $::env(FLAT_TOP_SPEF)
+
+# =====================================================================
+# Constraints
+# =====================================================================
+
+# Clocks stay ideal before the tree and are propagated after it
+set ::clock_tree_built $::env(FLAT_TREE)
+source $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The top's SDC has no memories. These lines repeat the slice SDC's
+# derate, because the memories have a typical view only.
+set memories [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram_256x128 */fakeram_256x64}]
+if {[llength $memories] == 0} {
+    puts "FLAT-ERROR no memory cells in the libraries"
+    exit 2
+}
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late  1.10 $memories
