@@ -1,0 +1,35 @@
+// ---------------------------------------------------------------------
+// power_window.sv
+// Testbench wrapper that dumps one activity window
+// ---------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module power_window;
+
+  mqm_tb bench ();
+
+  real   from_ns;
+  real   to_ns;
+  string file;
+
+  // The bench writes no files, so the dump starts here at the window's
+  // first edge and the run ends at its last, which makes the file's
+  // span the window.
+  initial begin
+    if (!$value$plusargs("window_from_ns=%f", from_ns) ||
+        !$value$plusargs("window_to_ns=%f", to_ns) ||
+        !$value$plusargs("window_file=%s", file)) begin
+      $display("WINDOW ERROR missing +window_from_ns, +window_to_ns or +window_file");
+      $finish;
+    end
+    #(from_ns);
+    $dumpfile(file);
+    $dumpvars(0, bench.dut);
+    $display("WINDOW START %0.2f", $realtime);
+    #(to_ns - from_ns);
+    $display("WINDOW END %0.2f", $realtime);
+    $finish;
+  end
+
+endmodule
