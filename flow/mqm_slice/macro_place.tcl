@@ -17,6 +17,10 @@ set bank_gap_x  6.0
 set bank_gap_y  4.0
 set north_gap_y 4.0
 
+# The replica memories abutted, and the router left an M4 spacing fault
+# at the west end of their shared edge in every run.
+set replica_gap_y 1.0
+
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -68,7 +72,7 @@ put [lindex $heads 0] $core_llx $north_y MY
 
 set replica_x [expr {$core_urx - $replica_w}]
 put [lindex $replicas 0] $replica_x [expr {$core_ury - $replica_h}]     R0
-put [lindex $replicas 1] $replica_x [expr {$core_ury - 2 * $replica_h}] R0
+put [lindex $replicas 1] $replica_x [expr {$core_ury - 2 * $replica_h - $replica_gap_y}] R0
 
 # =====================================================================
 # Node banks
