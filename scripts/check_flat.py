@@ -132,6 +132,8 @@ def timing(inputs, tree, estimate, work):
         if status != 0 or len(results) != 2:
             problems.append(f"{mode} {corner} gave no result (exit {status}, see {log})")
             continue
+        for clock, pin in re.findall(rf"^FLAT-REFERENCE {mode} {corner} (\S+) (\S+)$", text, re.M):
+            print(f"      {mode:<5} {corner}  port budgets of {clock} count from {pin}")
         for _, _, check, wns, tns, count in results:
             if wns == "none":
                 problems.append(f"{mode} {corner} {check} has no constrained path")

@@ -11,6 +11,12 @@ if {[info commands suppress_message] ne ""} {
 # Netlists
 # =====================================================================
 
+# A timer built on a layout database reads the cells' LEF first
+if {[info commands read_lef] ne "" && [info exists ::env(FLAT_LEFS)]} {
+    foreach lef $::env(FLAT_LEFS) {
+        read_lef $lef
+    }
+}
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
 }
@@ -18,10 +24,14 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design mqm_top
 
-set slices [lsort [lmap cell [get_cells -filter "ref_name == mqm_slice" *] {get_full_name $cell}]]
-if {[llength $slices] != 8} {
-    puts "FLAT-ERROR expected 8 slices, found [llength $slices]: $slices"
-    exit 2
+# A linker that flattens the hierarchy keeps the instance paths
+set slices {}
+for {set index 0} {$index < 8} {incr index} {
+    if {[llength [get_cells -quiet u_slice$index/*]] == 0} {
+        puts "FLAT-ERROR no cells under u_slice$index"
+        exit 2
+    }
+    lappend slices u_slice$index
 }
 
 # =====================================================================

@@ -15,6 +15,14 @@ proc slack_ps {value} {
     format %.1f $value
 }
 
+# Port budgets count from the register nearest the mean clock arrival,
+# which here is the mean over both levels' registers
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        puts "FLAT-REFERENCE $mode $corner [string map {, " "} $key]"
+    }
+}
+
 # =====================================================================
 # Worst slack and worst paths
 # =====================================================================
