@@ -22,7 +22,13 @@ foreach lib $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design mqm_top
+# Slice parasitics read by path need the hierarchy kept in a layout
+# database, and a plain timer keeps it anyway
+if {[info commands read_lef] ne ""} {
+    link_design -hier mqm_top
+} else {
+    link_design mqm_top
+}
 
 # A linker that flattens the hierarchy keeps the instance paths
 set slices {}
