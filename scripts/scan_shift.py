@@ -251,10 +251,12 @@ def main():
     label = f"scan_shift  {options.level:<9}"
     expected = 36 if options.level == "mqm_top" else 4
 
+    for needed in [options.slice_netlist] + ([options.top_netlist] if options.level == "mqm_top" else []):
+        if not needed or not Path(needed).is_file():
+            print(f"FAIL  {label}  no netlist {needed}")
+            return 1
+
     try:
-        for needed in [options.slice_netlist] + ([options.top_netlist] if options.level == "mqm_top" else []):
-            if not needed or not Path(needed).is_file():
-                raise ChainError(f"no netlist {needed}")
         slice_module = read_netlist(options.slice_netlist).get("mqm_slice")
         if slice_module is None:
             raise ChainError(f"{options.slice_netlist} has no module mqm_slice")
