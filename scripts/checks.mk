@@ -142,12 +142,14 @@ SCAN_TOP_STAGE    ?= $(SCAN_STAGE)
 SCAN_SLICE_NETLIST = $(call level_netlist,mqm_slice,$(SCAN_SLICE_STAGE))
 SCAN_TOP_NETLIST   = $(call level_netlist,mqm_top,$(SCAN_TOP_STAGE))
 
+# The chain listing of each level goes to its log
 check-scan-shift: $(CELL_COPIES) $(filter $(CHECK_DIR)/%,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
-	@status=0; \
+	@status=0; mkdir -p $(CHECK_DIR)/scan; \
 	$(SCAN_ENV) $(CHECK_PYTHON) scripts/scan_shift.py --level mqm_slice --slice-netlist $(SCAN_SLICE_NETLIST) \
-	    --work $(CHECK_DIR)/scan/mqm_slice | grep -E '^(PASS|FAIL)' || status=1; \
+	    --work $(CHECK_DIR)/scan/mqm_slice > $(CHECK_DIR)/scan/mqm_slice.log 2>&1 || status=1; \
 	$(SCAN_ENV) $(CHECK_PYTHON) scripts/scan_shift.py --level mqm_top --slice-netlist $(SCAN_SLICE_NETLIST) \
-	    --top-netlist $(SCAN_TOP_NETLIST) --work $(CHECK_DIR)/scan/mqm_top | grep -E '^(PASS|FAIL)' || status=1; \
+	    --top-netlist $(SCAN_TOP_NETLIST) --work $(CHECK_DIR)/scan/mqm_top > $(CHECK_DIR)/scan/mqm_top.log 2>&1 || status=1; \
+	grep -h -E '^(PASS|FAIL)' $(CHECK_DIR)/scan/mqm_slice.log $(CHECK_DIR)/scan/mqm_top.log; \
 	exit $$status
 
 check-four-state:
