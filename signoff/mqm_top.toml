@@ -67,10 +67,12 @@ load_ff = 10.0
 # Hardened slice and memories
 # =====================================================================
 
+# The slice's whole sign-off run, which the levels check reads
 [[macro]]
-name = "mqm_slice"
-lef  = "$slice/mqm_slice.lef"
-gds  = "$slice/6_final.gds"
+name   = "mqm_slice"
+lef    = "$slice/mqm_slice.lef"
+gds    = "$slice/6_final.gds"
+report = "build/signoff-slice-full/report.json"
 
 [macro.lib]
 slow    = "$slice/mqm_slice_slow.lib"
