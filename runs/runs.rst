@@ -4,13 +4,16 @@ Runs
 
 Every run that decided something has a line in the next table and a
 record beside this file. Setup slack is taken at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV and hold at the fast corner, both with
-ideal clocks before the clock tree. Overflow counts gcell edges over
-capacity in a trial global route of the placed cells. No run has been
-routed yet, so no DRC count exists. Area is the standard-cell area,
-taps included, and cells count every instance but the macros. From
-slice-5 and top-2 on, the flow times ``scan_en`` and ``test_mode`` as
-free inputs, and the top's figures rest on the placed slice's views.
+0.63 V, 100 C) with 5% OCV and hold at the fast corner. Placed runs
+use ideal clocks and a trial global route of the placed cells, whose
+overflow counts gcell edges over capacity. Routed runs use the built
+tree and the extracted layout, their overflow is the final table of
+global routing, and DRC counts the router's markers. Area is the
+standard-cell area, taps included, and cells count every instance but
+the macros and filler cells. From slice-5 and top-2 on, the flow times
+``scan_en`` as a free input, and from slice-6 on ``test_mode`` is held
+at 0. The top's figures rest on the slice's views of the run named in
+its record.
 
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 Run      Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
@@ -23,6 +26,12 @@ top-1    mqm_top    synthesis   -283.0      --      --        --  --        --  
 slice-5  mqm_slice  placement    +33.2     0.0    +2.1         2  --     2,773   20,035  1540a5d, 0571c48
 top-2    mqm_top    placement    -18.0   -41.7   +12.0       567  --     7,077   44,937  069fda3, 0571c48
 ci-1     mqm_slice  global pl.      --      --      --        --  --        --       --  1540a5d, 0571c48
+slice-6  mqm_slice  routed       +22.8     0.0    +7.5         5   4     3,047   22,539  069fda3, f8aa88e
+slice-7  mqm_slice  routed       +19.6     0.0   +10.7         3   1     2,965   21,926  069fda3, 4b80d3c
+slice-8  mqm_slice  routed       +31.8     0.0    +9.5         2   0     2,968   21,440  069fda3, 66cee36
+top-3    mqm_top    routed       -87.4  -476.1   -16.3       542   0     8,273   59,169  069fda3, f6a23fe
+top-4    mqm_top    routed       +42.3     0.0   +13.0       787   0     8,651   63,000  069fda3, b651720
+top-5    mqm_top    routed       +46.1     0.0    +5.9       650   0     8,535   62,132  069fda3, 66cee36
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -40,3 +49,7 @@ The records are these:
   its worst paths and congestion.
 - ``ci-1-checks.rst``: the CI flow, its checks and their bad inputs,
   the equivalence proof and the early sign-off.
+- ``slice-6-route.rst``: runs slice-6 to slice-8, the slice's clock
+  tree, routing and whole sign-off.
+- ``top-3-route.rst``: runs top-3 to top-5, the top's clock tree
+  balanced to the slices' registers, its routing and sign-off.
