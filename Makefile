@@ -36,7 +36,7 @@ help:
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
 	@echo "make check-floorplan-cases  shows that each bad input fails"
 	@echo "make ci                     every CI step below, then fails if any failed"
-	@echo "make ci-function            testbench and mutants under the sign-off command"
+	@echo "make ci-function            testbench, coverage and mutants under the sign-off command"
 	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
 	@echo "make ci-floorplan           check-floorplan on the ci-flow slice"
@@ -363,13 +363,13 @@ ci-early:
 	echo "early sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
-# The testbench and its mutants run under the sign-off command at the
-# top, where the slice is tested in place. The slice's own configuration
+# The testbench, its coverage and its mutants run under the sign-off
+# command at the top, where the slice is tested in place. The slice's own configuration
 # is held to its lock and design description.
 ci-function:
 	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --only lock,design \
 	    --out build/signoff-function-slice; slice=$$?; \
-	signoff run signoff/mqm_top.toml -j $(CI_THREADS) --only lock,design,bench,mutants \
+	signoff run signoff/mqm_top.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff-function-top; top=$$?; \
 	echo "function sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
