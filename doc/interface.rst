@@ -281,6 +281,10 @@ Reset          Effect
                completes there.
 =============  ======================================================================================
 
+Registers start from any value at power-up, and outputs are defined
+once the first core reset has reached them, at most eight cycles after
+``rst_n`` is asserted (the synchronizer and the reset copies). After a
+core reset in traffic the core also runs on for up to eight cycles.
 Queue contents, fan-out counts, group heads and the free list are lost
 in a core reset. Replica records are kept. The first cycle after
 ``adm_ready``, ``eg_deq_ready`` or an AXI ready rises can carry a

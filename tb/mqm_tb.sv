@@ -162,6 +162,7 @@ module mqm_tb;
   longint axi_rise  = -1;
   bit     wiped     = 1'b1;
   bit     ever_out_of_reset = 1'b0;
+  bit     outputs_settled   = 1'b0;
 
   // samples of the outputs in the current cycle
   logic [3:0]   s_adm_ready;
@@ -263,14 +264,18 @@ module mqm_tb;
     sample_outputs();
     track_resets();
     check_known();
-    watch_events();
-    watch_responses();
+    if (outputs_settled) begin
+      watch_events();
+      watch_responses();
+    end
     drive_admission();
-    watch_release();
+    if (outputs_settled) watch_release();
     drive_dequeue();
     axi_engine();
-    check_cycle_rules();
-    check_node_low();
+    if (outputs_settled) begin
+      check_cycle_rules();
+      check_node_low();
+    end
     if (cyc >= trace_from && cyc <= trace_to) trace_cycle();
     if (cyc > watchdog) begin
       fail($sformatf("watchdog: %0d cycles", watchdog));
@@ -332,6 +337,14 @@ module mqm_tb;
       core_ready_rise = cyc;
     end
     if (rst_n && axi_rst_n) ever_out_of_reset = 1'b1;
+
+    // Registers start from any value at power-up, so outputs are judged
+    // only once the first core reset has surely reached them.
+    if (!outputs_settled && !rst_n && cyc >= RESET_REACH) begin
+      model.core_reset();
+      clear_bench_state();
+      outputs_settled = 1'b1;
+    end
   endfunction
 
   function automatic bit core_held();
