@@ -96,3 +96,7 @@ export SCAN_FIRST_CHAIN = 32
 # The AXI inputs lost 26 ps of hold at the fast corner between the
 # repair after global routing and the extracted layout.
 export HOLD_SLACK_MARGIN = 30
+
+# Repair after the tree removed the input buffers of axi_awaddr[7] and
+# axi_awvalid, which sign-off wants at every switching port.
+export SKIP_BUFFER_REMOVAL = 1
