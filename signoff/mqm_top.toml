@@ -126,6 +126,19 @@ names  = ["eg_rsp_desc[18]", "eg_rsp_desc[19]", "eg_rsp_desc[82]", "eg_rsp_desc[
           "eg_rsp_desc[146]", "eg_rsp_desc[147]", "eg_rsp_desc[210]", "eg_rsp_desc[211]"]
 reason = "descriptor bits 19:18 are reserved and driven low on output"
 
+[[allow]]
+what   = "constant_output"
+names  = ["eg_rsp_desc[55]", "eg_rsp_desc[56]", "eg_rsp_desc[57]", "eg_rsp_desc[58]", "eg_rsp_desc[59]",
+          "eg_rsp_desc[119]", "eg_rsp_desc[120]", "eg_rsp_desc[121]", "eg_rsp_desc[122]", "eg_rsp_desc[123]",
+          "eg_rsp_desc[183]", "eg_rsp_desc[184]", "eg_rsp_desc[185]", "eg_rsp_desc[186]", "eg_rsp_desc[187]",
+          "eg_rsp_desc[247]", "eg_rsp_desc[248]", "eg_rsp_desc[249]", "eg_rsp_desc[250]", "eg_rsp_desc[251]"]
+reason = "a returned descriptor carries zero in bits 59:55 for both kinds (interface specification, section 1.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "every access completes with OKAY or SLVERR, so the low response bit is zero (interface specification, sections 3.2 and 5.1)"
+
 # =====================================================================
 # Scan
 # =====================================================================
