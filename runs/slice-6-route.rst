@@ -109,47 +109,61 @@ slice-8, with 1 um between them, the router closed without one.
 ===========
 
 The whole sign-off run of slice-6 was stopped after 22 minutes, once
-the layout was known to be replaced. The run of slice-7 went through
-every layout and timing check, and had reached the mutants after 28
-minutes. The next table lists the verdicts of both.
+the layout was known to be replaced, and that of slice-7 after 30
+minutes, in its mutants, for the same reason. The run of slice-8 ended
+in 29 min 27 s with::
 
-==============  ========  ========  ==========================================
-Check           slice-6   slice-7   Item and figure where it failed
-==============  ========  ========  ==========================================
-placement       PASS      PASS
-grid            PASS      PASS
-structure       PASS      PASS
-design          PASS      PASS
-lvs             PASS      PASS
-equiv           PASS      PASS
-rtl             PASS      PASS
-crossings       PASS      PASS
-routing         --        FAIL      slice-7: rules/Metal_Spacing/M4, 1 marker,
-                                    ``_03679_`` at (78.852, 130.824) um
-parasitics      PASS      PASS
-electrical      FAIL      PASS      slice-6: slew/func/SS and slew/shift/SS,
-                                    3 pins over, ``hold4298/Y`` at 0.425 ns
-                                    (at most 0.32)
-slack           PASS      PASS
-corners         PASS      PASS
-exceptions      PASS      PASS
-constrained     PASS      PASS
-clocks          FAIL      PASS      slice-6: slew/func/TT and slew/shift/TT,
-                                    42 of 3,614 pins over, ``data_bank[1]``
-                                    at 189.2 ps (at most 60)
-sdc             PASS      PASS
-coverage        PASS      PASS
-macros          PASS      PASS
-bench           --        PASS
-power           --        PASS
-drc             --        PASS
-ir              --        PASS
-gatesim         --        FAIL      slice-7: 0 of 24 items
-==============  ========  ========  ==========================================
+    SIGNOFF FAIL mqm_slice (not signed off): 26 passed; failed: gatesim, record;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The next table lists the verdicts of the three runs. A dash marks a
+check that had not ended when the run was stopped.
+
+==============  ========  ========  ========  ====================================
+Check           slice-6   slice-7   slice-8   Failing item and figure
+==============  ========  ========  ========  ====================================
+placement       PASS      PASS      PASS
+grid            PASS      PASS      PASS
+structure       PASS      PASS      PASS
+design          PASS      PASS      PASS
+lvs             PASS      PASS      PASS
+equiv           PASS      PASS      PASS
+rtl             PASS      PASS      PASS
+crossings       PASS      PASS      PASS
+routing         --        FAIL      PASS      slice-7: rules/Metal_Spacing/M4,
+                                              1 marker, ``_03679_`` at
+                                              (78.852, 130.824) um
+parasitics      PASS      PASS      PASS
+electrical      FAIL      PASS      PASS      slice-6: slew/func/SS and
+                                              slew/shift/SS, 3 pins over,
+                                              ``hold4298/Y`` at 0.425 ns
+                                              (at most 0.32)
+slack           PASS      PASS      PASS
+corners         PASS      PASS      PASS
+exceptions      PASS      PASS      PASS
+constrained     PASS      PASS      PASS
+clocks          FAIL      PASS      PASS      slice-6: slew/func/TT and
+                                              slew/shift/TT, 42 of 3,614 pins
+                                              over, ``data_bank[1]`` at
+                                              189.2 ps (at most 60)
+sdc             PASS      PASS      PASS
+coverage        PASS      PASS      PASS
+macros          PASS      PASS      PASS
+bench           --        PASS      PASS
+power           --        PASS      PASS
+drc             --        PASS      PASS
+ir              --        PASS      PASS
+gatesim         --        FAIL      FAIL      0 of 24 items
+mutants         --        --        PASS      5 survivors noted
+record          --        --        ERROR     no row in ``runs/signoff.csv``
+==============  ========  ========  ========  ====================================
 
 The clock slew misses of slice-6 were the memory-loaded leaf of section
 3, and the electrical misses were hold buffers on that part of the
 tree. The routing miss of slice-7 is the marker of section 4.
+
+The sign-off figures of slice-8 are +45.1 ps setup and +9.6 ps hold,
+69.7 mW of power, 2,887.5 um2 of cell area and 164,490 um of wire.
 
 The gate-level runs fail in every test from the first cycle, on both
 the synthesized and the final netlist, when the registers start from
@@ -158,15 +172,16 @@ random values::
     BENCH FAIL cycle 1: enqueue event 1 for queue 7, which was given only 0 nodes
     BENCH FAIL cycle 1: response on lane 0 with tag 28 matches no request
 
-The same tests pass from an all-ones start, and the RTL bench passes,
+The same 24 runs pass from an all-ones start, and the RTL bench passes,
 so the miss follows the start state, not the layout. Its cause has not
-been found.
+been found. The record check needs a whole run with ``--record``, which
+did not fit in this session.
 
 6. Open
 =======
 
-- The whole sign-off run of slice-8, which is recorded below once it
-  has ended.
+- A whole run of slice-8 with ``--record``, and its row in
+  ``runs/signoff.csv``.
 - The gate-level runs of section 5.
 - The memories' clock pins are balanced to the registers by one buffer
   each, which the flow places by script. A tree builder that treats

@@ -83,7 +83,83 @@ The 30 ps margin costs some 9,200 hold buffers after the tree and over
 broken down, and a margin just above the AXI inputs' loss may save
 many.
 
-4. Sign-off
+4. Trial with the port buffers kept
+===================================
+
+Sign-off found two AXI inputs without a port buffer in top-5 (section
+5), because repair after the tree had removed them. With buffer
+removal off (83e50b1) a trial top-6 routed with every port buffered,
+and gave the figures in the next table. It has not been through
+sign-off.
+
+=============================  ============
+Figure                         top-6 trial
+=============================  ============
+Setup WNS, slow corner         +67.4 ps
+Hold WNS, fast corner          +13.1 ps
+Top insertion mean, SS         513.5 ps
+Top register spread, SS        46.4 ps
+Hold buffers after the tree    9,355
+Hold buffers at global route   3,602
+Global route overflow          2,921 edges
+Router markers                 0
+Cells                          62,612
+Cell area                      8,547.5 um2
+=============================  ============
+
+Its global route ended with far more edges over the adjusted capacity
+(at most 8 tracks short on one edge), although the detailed router
+closed without a marker.
+
+5. Sign-off
 ===========
 
-The whole run of top-5 is recorded here once it has ended.
+The whole run of top-5 started once the slice's run had ended and was
+stopped after 39 minutes, at the end of the session, while drc, ir,
+gatesim, mutants and the timing checks after slack were still running.
+The next table lists the verdicts that it had given.
+
+==============  ========  =================================================
+Check           Verdict   Failing item and figure
+==============  ========  =================================================
+placement       PASS
+size            PASS
+structure       FAIL      constant_output: 22 outputs not listed, such as
+                          ``axi_bresp[0]`` and ``eg_rsp_desc[119]``
+design          PASS
+grid            PASS
+crossings       PASS
+equiv           PASS
+rtl             PASS
+parasitics      PASS
+electrical      FAIL      slew/func/SS and slew/shift/SS: 1 pin over,
+                          ``load_slew6737/A`` at 0.346 ns (at most 0.32);
+                          port_buffers: ``axi_awaddr[7]``, ``axi_awvalid``
+slack           PASS      36 of 36
+corners         PASS
+lvs             PASS
+macros          PASS
+bench           PASS
+power           PASS
+coverage        PASS
+routing         PASS
+==============  ========  =================================================
+
+The 22 constant outputs are bits 59:55 of each returned descriptor and
+the low bit of ``axi_bresp`` and ``axi_rresp``, which the interface
+specification makes zero. They are listed in the configuration from
+10f1529. The port buffer miss is mended in the flow (section 4). The
+slew miss sits on the input net of ``axi_wdata[1]``, whose first buffer
+stands too far from the pin, and is not mended.
+
+6. Open
+=======
+
+- A whole sign-off run of the top on the current flow, and a first one
+  that reaches drc, ir, gatesim, mutants, levels and record. The levels
+  check cannot pass while the slice's own run fails.
+- The slew miss on ``axi_wdata[1]``.
+- The hold buffers of the 30 ps margin, and the global route overflow
+  of the trial with the port buffers kept.
+- Flat timing across both levels, and the clock figures across the
+  hierarchy by a script of the project's own instead of two reports.
