@@ -53,3 +53,5 @@ The records are these:
   tree, routing and whole sign-off.
 - ``top-3-route.rst``: runs top-3 to top-5, the top's clock tree
   balanced to the slices' registers, its routing and sign-off.
+- ``checks-1-project.rst``: the project's own checks on the routed
+  slice-8 and top-5.
