@@ -55,3 +55,5 @@ The records are these:
   balanced to the slices' registers, its routing and sign-off.
 - ``checks-1-project.rst``: the project's own checks on the routed
   slice-8 and top-5.
+- ``slice-8-signoff.rst``: the whole sign-off run of slice-8, which
+  passes.
