@@ -49,13 +49,13 @@ module mqm_slice #(
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]  spare_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [3:0]  spare_out
+    output wire [11:0] spare_out
 );
 
     // Scan chains are stitched after placement, and the identity and
     // spare pins are reserved for a later change of the walker
     assign scan_out  = 4'd0;
-    assign spare_out = 4'd0;
+    assign spare_out = 12'd0;
 
     // =================================================================
     // Input registers

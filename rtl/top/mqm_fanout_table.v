@@ -15,6 +15,8 @@ module mqm_fanout_table (
     input  wire [39:0]  slice_cnt_count,
     input  wire [3:0]   copy_valid,
     input  wire [31:0]  copy_tag,
+    input  wire         skip_valid,
+    input  wire [7:0]   skip_tag,
     output reg          rel_valid,
     output reg  [7:0]   rel_tag,
     output reg  [8:0]   pending_count
@@ -156,6 +158,8 @@ module mqm_fanout_table (
     reg [63:0] decrement_low;
     reg [63:0] accept_group;
     reg [63:0] accept_low;
+    reg [15:0] skip_group;
+    reg [15:0] skip_low;
     integer    value;
 
     always @* begin
@@ -166,6 +170,8 @@ module mqm_fanout_table (
             issued_low[value] = (issued_tag[3:0] == value[3:0]);
             cleared_group[value] = cleared_valid & (cleared_tag[7:4] == value[3:0]);
             cleared_low[value] = (cleared_tag[3:0] == value[3:0]);
+            skip_group[value] = skip_valid & (skip_tag[7:4] == value[3:0]);
+            skip_low[value] = (skip_tag[3:0] == value[3:0]);
             for (lane = 0; lane < 4; lane = lane + 1) begin
                 decrement_group[16*lane+value] = decrement_valid[lane] & (decrement_tag[8*lane+4 +: 4] == value[3:0]);
                 decrement_low[16*lane+value] = (decrement_tag[8*lane +: 4] == value[3:0]);
@@ -194,6 +200,7 @@ module mqm_fanout_table (
                                 decrement_group[16+group] |
                                 decrement_group[32+group] |
                                 decrement_group[48+group] |
+                                skip_group[group] |
                                 accept_group[group] |
                                 accept_group[16+group] |
                                 accept_group[32+group] |
@@ -227,6 +234,7 @@ module mqm_fanout_table (
                 wire [2:0] amount = ({2'b0, decrement_hit[0]} + {2'b0, decrement_hit[1]}) +
                                     ({2'b0, decrement_hit[2]} + {2'b0, decrement_hit[3]});
 
+                wire skip_hit = skip_group[group] & skip_low[entry];
                 wire set_hit = set_group[group] & set_low[entry];
                 wire issued_hit = issued_group[group] & issued_low[entry];
                 wire cleared_hit = cleared_group[group] & cleared_low[entry];
@@ -237,7 +245,7 @@ module mqm_fanout_table (
                     if (set_hit) begin
                         count <= set_value;
                     end else begin
-                        count <= count - {5'b0, amount};
+                        count <= count - {5'b0, amount} - {7'b0, skip_hit};
                     end
                 end
 

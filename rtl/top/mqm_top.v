@@ -127,7 +127,9 @@ module mqm_top (
     wire [255:0] slice_cfg_rdata;
     wire [7:0]   slice_cfg_ready;
 
-    wire [31:0]  spare_out_unused;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [95:0]  slice_spare_out;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [3:0]   scan_in_unused = scan_in[35:32];
 
     // The top's own chains are stitched after synthesis
@@ -200,6 +202,8 @@ module mqm_top (
     wire [3:0]  copy_valid;
     wire [31:0] copy_tag;
     wire [8:0]  pending_count;
+    wire        skip_valid;
+    wire [7:0]  skip_tag;
 
     mqm_fanout_table u_fanout_table (
         .clk             (clk),
@@ -213,9 +217,37 @@ module mqm_top (
         .slice_cnt_count (slice_cnt_count),
         .copy_valid      (copy_valid),
         .copy_tag        (copy_tag),
+        .skip_valid      (skip_valid),
+        .skip_tag        (skip_tag),
         .rel_valid       (rel_valid),
         .rel_tag         (rel_tag),
         .pending_count   (pending_count)
+    );
+
+    // Skipped replicas reported on the slices' spare pins. Each slice
+    // holds its report on spare_out, with the tag in bits 7:0 and a
+    // toggle in bit 8, until the grant toggle on spare_in[0] matches.
+    wire [7:0]  report_toggle;
+    wire [63:0] report_tag;
+    wire [7:0]  grant_toggle;
+
+    genvar report;
+    generate
+        for (report = 0; report < 8; report = report + 1) begin : skip_report
+            assign report_tag[8*report +: 8] = slice_spare_out[12*report +: 8];
+            assign report_toggle[report] = slice_spare_out[12*report + 8];
+        end
+    endgenerate
+
+    mqm_skip_pick u_skip_pick (
+        .clk           (clk),
+        .reset         (fanout_reset),
+        .test_mode     (test_mode),
+        .report_toggle (report_toggle),
+        .report_tag    (report_tag),
+        .grant_toggle  (grant_toggle),
+        .skip_valid    (skip_valid),
+        .skip_tag      (skip_tag)
     );
 
     // ------------------------------------------------------------------
@@ -382,8 +414,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[0]),
         .cfg_rdata   (slice_cfg_rdata[31:0]),
         .cfg_ready   (slice_cfg_ready[0]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[3:0])
+        .spare_in    ({3'd0, grant_toggle[0]}),
+        .spare_out   (slice_spare_out[11:0])
     );
 
     mqm_slice u_slice1 (
@@ -423,8 +455,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[1]),
         .cfg_rdata   (slice_cfg_rdata[63:32]),
         .cfg_ready   (slice_cfg_ready[1]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[7:4])
+        .spare_in    ({3'd0, grant_toggle[1]}),
+        .spare_out   (slice_spare_out[23:12])
     );
 
     mqm_slice u_slice2 (
@@ -464,8 +496,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[2]),
         .cfg_rdata   (slice_cfg_rdata[95:64]),
         .cfg_ready   (slice_cfg_ready[2]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[11:8])
+        .spare_in    ({3'd0, grant_toggle[2]}),
+        .spare_out   (slice_spare_out[35:24])
     );
 
     mqm_slice u_slice3 (
@@ -505,8 +537,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[3]),
         .cfg_rdata   (slice_cfg_rdata[127:96]),
         .cfg_ready   (slice_cfg_ready[3]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[15:12])
+        .spare_in    ({3'd0, grant_toggle[3]}),
+        .spare_out   (slice_spare_out[47:36])
     );
 
     mqm_slice u_slice4 (
@@ -546,8 +578,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[4]),
         .cfg_rdata   (slice_cfg_rdata[159:128]),
         .cfg_ready   (slice_cfg_ready[4]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[19:16])
+        .spare_in    ({3'd0, grant_toggle[4]}),
+        .spare_out   (slice_spare_out[59:48])
     );
 
     mqm_slice u_slice5 (
@@ -587,8 +619,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[5]),
         .cfg_rdata   (slice_cfg_rdata[191:160]),
         .cfg_ready   (slice_cfg_ready[5]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[23:20])
+        .spare_in    ({3'd0, grant_toggle[5]}),
+        .spare_out   (slice_spare_out[71:60])
     );
 
     mqm_slice u_slice6 (
@@ -628,8 +660,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[6]),
         .cfg_rdata   (slice_cfg_rdata[223:192]),
         .cfg_ready   (slice_cfg_ready[6]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[27:24])
+        .spare_in    ({3'd0, grant_toggle[6]}),
+        .spare_out   (slice_spare_out[83:72])
     );
 
     mqm_slice u_slice7 (
@@ -669,8 +701,8 @@ module mqm_top (
         .cfg_done    (slice_cfg_done[7]),
         .cfg_rdata   (slice_cfg_rdata[255:224]),
         .cfg_ready   (slice_cfg_ready[7]),
-        .spare_in    (4'd0),
-        .spare_out   (spare_out_unused[31:28])
+        .spare_in    ({3'd0, grant_toggle[7]}),
+        .spare_out   (slice_spare_out[95:84])
     );
 
 endmodule
