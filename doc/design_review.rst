@@ -8,7 +8,8 @@ and the architecture plan. Each finding below is a failing case that
 the reviewers worked through step by step. The plan was fixed before
 the RTL was written, and the specification carries the fixes. A
 second review found the five cases of section 2, whose fixes are
-decisions recorded in the interface specification.
+decisions recorded in the interface specification, and a review of the
+skip report path before netlist freeze found those of section 3.
 
 Severity is serious where the case loses or misroutes data, stops
 traffic, or breaks a target, and moderate where a target or estimate
@@ -126,3 +127,55 @@ S5   Software moves group 5's list and  serious   Before a replica access the to
      the new records and sends copies             lookup is in flight. Broadcasts
      to the other group's ports.                  resume after ``cfg_done``.
 ===  =================================  ========  ===================================  ===============================
+
+3. Review of the skip report path
+=================================
+
+The plan reserved four spare outputs and four spare inputs on each
+slice for the source-port change, which cannot carry a skipped
+replica's 8-bit fan-out tag and a valid. Before netlist freeze the
+proposed report path was reviewed in the same way. It had twelve spare
+outputs and four spare inputs, a report held in the slice, and a top
+that put each report on a response lane free of multicast copies. The
+findings are given in the next table. T1 and T4 changed the base, and
+T2 and T3 bind the change itself, because the slice's part of the path
+is written only with it.
+
+===  =================================  ========  ===================================  ===============================
+ID   Failing case                       Severity  Fix                                  Covered by
+===  =================================  ========  ===================================  ===============================
+T1   With registers on both sides of    serious   Toggle handshake. The slice          base: no port shows it, because
+     the boundary, a top that only                inverts ``spare_out[8]`` for each    the slices drive ``spare_out``
+     skips the slice it granted in the            report, the top inverts              low. Its test comes with the
+     previous cycle takes the same                ``spare_in[0]`` when it takes one,   change.
+     report again two cycles later,               and a report waits while the two
+     so one skip decrements twice and             differ, which the top reads from
+     a tag is released early.                     its own register.
+T2   A skipped replica takes no node,   serious   The change returns the node of each  the change's testbench run
+     but the lookup reserved one for              skip to the spare count. Written
+     it, so each skip shrinks the                 into the specification, section 10.
+     reserve by one. A flood with the
+     ingress port in slice 0 leaves
+     ``uc_node_low`` high for good
+     after about 930 packets.
+T3   When a walk ends on a skip and     serious   The change keeps the root gate open  the change's testbench run
+     nothing else is active, the                  while a report is held. Written
+     slice's root clock stops and the             into the specification, section 10.
+     grant is never seen. Counts then
+     drop for every later pick and a
+     tag is released before its
+     copies.
+T4   Reports sharing the four           serious   A fifth decrement port of the        base: not visible (as T1).
+     decrement ports with the lanes               fan-out table, fed by the top's      The cost is in the top's cell
+     take output slots whenever egress            pick, is part of the base. Built     count of run top-6.
+     keeps four copies a cycle. A                 as an ECO it would exceed the 2%
+     32-port flood that includes the              limit of the top's instances.
+     ingress port leaves at most 3.875
+     copies a cycle against 3.96.
+===  =================================  ========  ===================================  ===============================
+
+The review found no fault in the order of set and decrement (a skip is
+decided at *P*\ +6 at the earliest, after the count is written), in a
+tag whose replicas are all skipped, in back-to-back walks with skips,
+in the boundary timing of the pick, in reset, or in the pin count,
+since the path uses nine outputs and one input.

@@ -229,7 +229,8 @@ one cycle see the queue as it was before the append.
 For each multicast tag the top keeps a count of copies still queued.
 The count is set from the eight slices' accepted counts a fixed number
 of cycles after the broadcast, and drops by one for each multicast
-copy returned on ``eg_rsp``. When the count is zero, the top issues
+copy returned on ``eg_rsp``, or for each skip report of section 4.
+When the count is zero, the top issues
 ``rel_valid`` with the tag, at most one release a cycle, in
 round-robin order over the tags. A release always follows the response
 of the tag's last copy. A multicast with no accepted copy in any slice
@@ -302,10 +303,10 @@ the 36 chains: 0 to 31 are slice *s*'s chains 0 to 3 at 4\ *s* to
 4. Slice ports
 ==============
 
-The slice's ports are on its south edge. Every slice port is
-registered on both sides of the boundary. The next table lists them;
-"Pin cycle" gives when an output is on the pins, counted from the
-input that causes it.
+The slice's ports are on its south edge. Every slice port but
+``spare_out`` is registered on both sides of the boundary. The next
+table lists them. "Pin cycle" gives when an output is on the pins,
+counted from the input that causes it.
 
 =====================  ====  =====  ===========================================================
 Port                   Dir   Width  Description
@@ -346,8 +347,9 @@ Port                   Dir   Width  Description
 ``cfg_done``           out   1      request completed
 ``cfg_rdata``          out   32     read data, with ``cfg_done``
 ``cfg_ready``          out   1      out of reset and head memory cleared
-``spare_in``           in    4      reserved, tied low in the base
-``spare_out``          out   4      reserved, driven low in the base
+``spare_in``           in    4      bit 0 skip grant toggle, bits 3:1 reserved and tied low
+``spare_out``          out   12     bits 7:0 skipped replica's fan-out tag, bit 8 skip report
+                                    toggle, bits 11:9 reserved; all driven low in the base
 =====================  ====  =====  ===========================================================
 
 Unicasts. The slice takes a unicast in every cycle in which
@@ -374,6 +376,22 @@ A replica's event is sent in the cycle after its append. While
 unicast events take the following cycles it waits in a one-entry
 buffer, which is enough because a registered unicast blocks every
 replica append.
+
+Skip reports. The spare pins carry the reports of the source-port
+change that is expected after netlist freeze, and the base slice
+drives ``spare_out`` low, so the top never sees a report. A slice
+reports a skipped replica by placing its fan-out tag on
+``spare_out[7:0]`` and inverting ``spare_out[8]``. A report is waiting
+while ``spare_out[8]`` differs from the slice's ``spare_in[0]``, and the
+slice keeps the tag steady until the two are equal again. In each
+cycle the top takes one waiting report, in round-robin order over the
+slices, inverts that slice's ``spare_in[0]`` at the end of the cycle,
+and decrements the tag's count one cycle later on a port of its own,
+so reports take no response lane. Because the top compares the
+toggles itself, a report is taken exactly once however many cycles
+the slice needs to see the grant. ``spare_out`` is registered in the
+slice only: the top decodes it in the cycle in which it arrives, inside
+the 780 ps that the slice's constraints give the top.
 
 Configuration. The top sends one request at a time to a slice, and
 the slice answers with ``cfg_done`` after the access has taken effect.

@@ -570,9 +570,9 @@ is routed.
 5.4 Slice boundary budget
 -------------------------
 
-Every slice port other than ``rst_n`` is registered on both sides of
-the boundary, so each crossing is a single-cycle path from a register
-in one level to a register in the other. The usable cycle is the
+Every slice port other than ``rst_n`` and ``spare_out`` is registered
+on both sides of the boundary, so each crossing is a single-cycle path
+from a register in one level to a register in the other. The usable cycle is the
 1,176 ps period less 35 ps of setup uncertainty, 1,141 ps. The slice
 keeps 361 ps of it for its port register and the route to its pin,
 and its constraints give the other 780 ps to the top as an input or
@@ -586,7 +586,12 @@ M5 at the slow corner takes about 52 ps per 100 um, so such a route
 needs about 220 ps with the derate. That leaves the top's 780 ps
 ample room for its register and the logic in front of it.
 
-The slice's ``rst_n`` is the one exception. The slice uses it
+The skip reports on ``spare_out`` are registered in the slice only.
+The top's round-robin pick of section 10 decodes them in the arrival
+cycle, a route of at most about 210 um and some ten gate levels
+inside its 780 ps.
+
+The slice's ``rst_n`` is the other exception. The slice uses it
 unregistered as the synchronous reset of every register, so its
 fan-out tree needs most of the cycle. The top drives each slice's
 reset from its own registered copy, which must be placed beside the
@@ -689,8 +694,9 @@ ECO  Change                               Hook in the base
 ===  ===================================  =================================================
 A    source-port pruning, about 100       source port carried into the walk FIFO and the
      gates and 10 flops                   multicast node, ``pipe_id`` at every slice,
-                                          ``spare_in[3:0]`` and ``spare_out[3:0]`` on the
-                                          slice, tied off
+                                          ``spare_out[11:0]`` and ``spare_in[3:0]`` on the
+                                          slice, the top's skip report pick and a fifth
+                                          decrement port of the fan-out table
 B    free-node watermark and sticky       ``WATERMARK`` and ``LOW_WATER`` offsets reserved
      low-water flag, about 60 gates and   in the slice register map, reading zero
      11 flops
@@ -700,12 +706,35 @@ ECO A skips a replica whose global port, 32 x ``pipe_id`` + 4 x
 ``slice_id`` + port, equals the packet's source port, and the top
 decrements the count for each skip as a dequeue would. The source port
 is 7 bits (0 to 127) over all four pipes, so the slice needs
-``pipe_id`` to recognise the ingress port. How a skip reaches the top's
-count is still open (section 13).
+``pipe_id`` to recognise the ingress port.
 
-Each level places spare gates, about 0.5% of its cells, after global
-placement (about 100 in a slice of 20,000 placed instances). New flops join
-existing clock leaves and scan chains.
+A skip reaches the count through the spare pins (interface
+specification, section 4). The slice holds one report, the packet's
+fan-out tag and a toggle, and its walker stops at a second skip while
+one is held. The top's pick (``mqm_skip_pick``) takes one waiting
+report a cycle, returns a grant toggle and feeds a fifth decrement
+port of the fan-out table. Sharing the four response lanes' ports
+instead would take output slots from egress whenever the lanes carry
+four copies, which the target of four out a cycle does not allow. The
+pick and the fifth port cost 2,266 cells at synthesis (39,389 against
+37,123 without them), mostly in the 256 counts' subtractions, and are
+part of the base because an ECO of that size would exceed the limit
+of 2% of the top's instances. In the base the slices drive
+``spare_out`` low, so the pick never fires.
+
+The change of the slice must also:
+
+- return the node reserved for each skipped replica to the lookup's
+  spare count, because a skip takes no node (otherwise the reserve
+  shrinks by one for each skip and the slice drops every multicast
+  after about 900 of them),
+- keep the slice's root clock gate open while a report is held,
+  because the grant toggle is not in the gate's enable.
+
+Both levels then take the ECO's new flops onto existing clock leaves
+and scan chains. No spare gates are placed in the base. Each ECO adds
+its cells by incremental placement and legalization within the limit
+of 2% of a level's instances.
 
 11. Verification
 ================
@@ -834,9 +863,8 @@ a slice receives a unicast in every cycle      its walker appends no replica and
                                                broadcasts stop for every slice until the unicasts pause, at
                                                the latest when the slice raises its node-low flag
 ``NODES`` above 1,024                          not possible with these macros, so ``NODES`` stays at 1,024
-ECO A skip report                              open. A skip must return the packet's 8-bit fan-out tag to the
-                                               top, which needs at least 9 bits with its valid against four
-                                               spare outputs, and the table's four decrement ports are taken
-                                               by the response lanes. The report must be settled before
-                                               netlist freeze, because pins cannot change in an ECO.
+ECO A skip report                              settled before netlist freeze. Twelve spare outputs carry the
+                                               tag and a report toggle, a grant toggle returns on
+                                               ``spare_in[0]``, and the top's pick and a fifth decrement port
+                                               are in the base (section 10)
 =============================================  ==============================================================
