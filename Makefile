@@ -22,7 +22,7 @@ REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
 LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan place report views clean help \
+.PHONY: all synth floorplan place report views clean help handoff signoff \
         check-flow check-floorplan check-floorplan-cases equivalence \
         ci ci-function ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
@@ -30,7 +30,8 @@ STAMPS    := $(LEVEL_DIR)/stamps
 help:
 	@echo "make synth|floorplan|place|report|cts|grt|route|final|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
 	@echo "make all                    every result of both levels, with the slice's views"
-	@echo "make signoff                both levels to GDS, then the sign-off run of each (not CI)"
+	@echo "make handoff                hand-off views of both levels in build/handoff (not CI)"
+	@echo "make signoff                both levels to GDS, the sign-off run of each and the project checks (not CI)"
 	@echo "make check-flow             constraint, placement and supply checks of a level"
 	@echo "make equivalence            last netlist of a level against its RTL"
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
@@ -90,7 +91,7 @@ VIEW_FILES   := $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$
 PLACE_PATTERNS := PLACE_% GPL_% %_PLACEMENT_ARGS CELL_PAD_% ENABLE_DPO DPO_% \
                   %_GLOBAL_PLACE_SKIP_IO_TCL %_GLOBAL_PLACE_TCL %_IO_PLACEMENT_TCL \
                   %_RESIZE_TCL %_DETAIL_PLACE_TCL IO_PLACER_% PLACE_PINS_ARGS \
-                  DONT_BUFFER_PORTS BUFFER_PORTS_ARGS TNS_END_PERCENT SCAN_%
+                  DONT_BUFFER_PORTS BUFFER_PORTS_ARGS TNS_END_PERCENT SCAN_% SLEW_MARGIN CAP_MARGIN
 CTS_PATTERNS   := CTS_% %_CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_BUFFER_REMOVAL \
                   FLOW_SDC_FILE
 GRT_PATTERNS   := GLOBAL_ROUTE_% %_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR \
@@ -402,9 +403,10 @@ all:
 # Sign-off
 # =====================================================================
 
-# Both levels to GDS, then a whole sign-off run of each, slice first,
-# since the top's levels check reads the slice's run. A whole run
-# needs up to 36 GB, so the two never overlap. Not part of CI.
+# Both levels to GDS, a whole sign-off run of each, then the project
+# checks on those runs. The slice runs first, since the top's levels
+# check reads its run. A whole run needs up to 36 GB, so the two never
+# overlap. Not part of CI.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SLICE   := build/signoff-slice-full
 SIGNOFF_TOP     := build/signoff-top-full
@@ -414,8 +416,16 @@ signoff:
 	$(SUBMAKE) LEVEL=mqm_top THREADS=$(SIGNOFF_THREADS) final
 	@signoff run signoff/mqm_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_SLICE); slice=$$?; \
 	signoff run signoff/mqm_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP); top=$$?; \
-	echo "sign-off: slice exit $$slice, top exit $$top"; \
-	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+	$(MAKE) --no-print-directory check-project; project=$$?; \
+	echo "sign-off: slice exit $$slice, top exit $$top, project checks exit $$project"; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$project -eq 0 ]
+
+# Hand-off views of both levels from their routed databases: GDS, LEF,
+# Liberty at three corners, netlist, SPEF and SDC, in build/handoff.
+handoff:
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) final views
+	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) VIEW_SOURCE=6_final final views
+	BUILD=$(BUILD) bash scripts/handoff.sh
 
 clean:
 	rm -rf $(LEVEL_DIR)

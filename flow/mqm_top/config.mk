@@ -80,6 +80,10 @@ export IO_PLACER_V          = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY        = 0.55
 
+# An AXI input net, repaired on estimated wires, reached 0.346 ns of
+# slew against 0.32 in the extracted layout. Repair aims 20% lower.
+export SLEW_MARGIN = 20
+
 # Slice registers on the top's ideal clock in every timed placement step
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/slice_latency.tcl
 export PRE_RESIZE_TCL       = $(TOP_FLOW_DIR)/slice_latency.tcl
