@@ -70,6 +70,7 @@ export HOLD_SLACK_MARGIN = 10
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/route_clean.tcl
 
 # =====================================================================
 # Finish
