@@ -927,6 +927,54 @@
     step(12);
   endtask
 
+  // Each slice fills one queue past 128 nodes, then empties it with a
+  // dequeue of an empty neighbour after each of its own. The neighbour must
+  // answer empty at every depth of the deep queue.
+  localparam int DEEP_NODES = 130;
+
+  task automatic deep_queues();
+    int deep [SLICES];
+    int neighbour [SLICES];
+
+    // a different port and class in each slice
+    for (int s = 0; s < SLICES; s++) begin
+      deep[s]      = 32 * s + (21 + 5 * s) % 32;
+      neighbour[s] = 32 * s + (22 + 5 * s) % 32;
+      if (model.stored(deep[s]) != 0 || model.stored(neighbour[s]) != 0) begin
+        fail($sformatf("bench: queues %0d and %0d are not empty", deep[s], neighbour[s]));
+      end
+    end
+
+    // fill, four slices a cycle
+    for (int k = 0; k < DEEP_NODES; k++) begin
+      for (int half = 0; half < 2; half++) begin
+        adm_bundle_t b = '0;
+        b.valid = 4'hF;
+        for (int lane = 0; lane < 4; lane++) b.desc[64 * lane +: 64] = uc_for_queue(deep[4 * half + lane]);
+        adm_script.push_back(b);
+      end
+    end
+    wait_scripts();
+    step(20);
+
+    // empty, in turn with the neighbour
+    for (int k = 0; k <= DEEP_NODES; k++) begin
+      for (int pick = 0; pick < 2; pick++) begin
+        for (int half = 0; half < 2; half++) begin
+          deq_bundle_t d = '0;
+          d.valid = 4'hF;
+          for (int lane = 0; lane < 4; lane++) begin
+            d.queue[8 * lane +: 8] = 8'(pick == 0 ? deep[4 * half + lane] : neighbour[4 * half + lane]);
+          end
+          deq_script.push_back(d);
+        end
+      end
+    end
+    wait_scripts();
+    step(20);
+    if (model.total_requests() != 0) fail("responses lost while deep queues were emptied");
+  endtask
+
   task automatic test_lanes();
     longint out_start;
     longint cycle_start;
@@ -1023,6 +1071,8 @@
       step(20);
       drain();
     end
+
+    deep_queues();
     quiesce("lanes");
   endtask
 
