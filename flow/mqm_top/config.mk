@@ -86,7 +86,7 @@ export SLEW_MARGIN = 20
 
 # Slice registers on the top's ideal clock in every timed placement step
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/slice_latency.tcl
-export PRE_RESIZE_TCL       = $(TOP_FLOW_DIR)/slice_latency.tcl
+export PRE_RESIZE_TCL       = $(TOP_FLOW_DIR)/resize_pre.tcl
 export PLACE_TIMING_TCL     = $(TOP_FLOW_DIR)/slice_latency.tcl
 
 # The top's own chains are 32 to 35 of the 36 scan ports.
@@ -104,3 +104,7 @@ export HOLD_SLACK_MARGIN = 30
 # Repair after the tree removed the input buffers of axi_awaddr[7] and
 # axi_awvalid, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
+
+# test_mode is held at 0 in the flow's constraints, so repair left the
+# slew of its net to the clock gates' test inputs over the limit.
+export REPAIR_TEST_MODE_SLEW = 1
