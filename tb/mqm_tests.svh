@@ -927,10 +927,10 @@
     step(12);
   endtask
 
-  // Each slice fills one queue past 128 nodes, then empties it with a
+  // Each slice fills one queue past 512 nodes, then empties it with a
   // dequeue of an empty neighbour after each of its own. The neighbour must
   // answer empty at every depth of the deep queue.
-  localparam int DEEP_NODES = 130;
+  localparam int DEEP_NODES = 520;
 
   task automatic deep_queues();
     int deep [SLICES];
