@@ -9,15 +9,15 @@ mqm_slice,bench_load_from_ns,2090.93
 mqm_slice,bench_load_to_ns,3266.93
 mqm_slice,bench_out_per_cycle,3.99
 mqm_slice,bench_uc_dequeueable_cycles,5
-mqm_slice,cell_area_um2,2887.53
+mqm_slice,cell_area_um2,2913.16
 mqm_slice,core_area_um2,16227.5
 mqm_slice,die_area_um2,16807.2
 mqm_slice,excepted_endpoints,0
 mqm_slice,exceptions,4
-mqm_slice,hold_slack_ns,0.009599
+mqm_slice,hold_slack_ns,0.008122
 mqm_slice,period_ns,1.176
-mqm_slice,power_mw,69.7437
-mqm_slice,setup_slack_ns,0.045137
-mqm_slice,synth_cells,15419
+mqm_slice,power_mw,69.7326
+mqm_slice,setup_slack_ns,0.038683
+mqm_slice,synth_cells,15427
 mqm_slice,timed_endpoints,16684
-mqm_slice,wire_length_um,164488
+mqm_slice,wire_length_um,169444
