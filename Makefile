@@ -24,7 +24,7 @@ STAMPS    := $(LEVEL_DIR)/stamps
 
 .PHONY: all synth floorplan place report views clean help handoff signoff \
         check-flow check-floorplan check-floorplan-cases equivalence \
-        ci ci-function ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
+        ci ci-function ci-unit ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
 
 help:
@@ -38,6 +38,7 @@ help:
 	@echo "make check-floorplan-cases  shows that each bad input fails"
 	@echo "make ci                     every CI step below, then fails if any failed"
 	@echo "make ci-function            testbench, coverage and mutants under the sign-off command"
+	@echo "make ci-unit                unit testbench of the top's skip report path"
 	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
 	@echo "make ci-floorplan           check-floorplan on the ci-flow slice"
@@ -368,6 +369,10 @@ ci-early:
 # The testbench, its coverage and its mutants run under the sign-off
 # command at the top, where the slice is tested in place. The slice's own configuration
 # is held to its lock and design description.
+# The top's skip report path, which no port of the base shows
+ci-unit:
+	bash tb/unit/run.sh
+
 ci-function:
 	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --only lock,design \
 	    --out build/signoff-function-slice; slice=$$?; \
@@ -378,7 +383,7 @@ ci-function:
 
 # Every step runs even after one has failed, so a CI log shows all
 # that failed.
-CI_STEPS := ci-function ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
+CI_STEPS := ci-function ci-unit ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
 
 ci:
 	@passed=0; failed=""; \
