@@ -74,11 +74,34 @@ Coverage                  lines 99.4%, branches 96.3%
 Mutants                   27 of 30, and 19 of 20 in control logic
 ========================  ===================================================
 
-5. Open
-=======
+5. Mutant survivors
+===================
 
-The mutant draw left ``bitmap_any`` and ``pool_valid != 4'b1111``
-stuck at 1 in the free list's busy term, ``cfg_write_q`` stuck at 0,
-and ``!lookup_issue`` stuck at 1 in ``replica_free``. The memories have
-a typical view only, so slack, power and drop figures that involve
-them are estimates.
+From e834022 the lanes run fills one queue in each slice and empties
+it beside an empty neighbour, and 8b83751 takes the fill past 512
+nodes. That catches mutant 5 (bit 21 of ``deq_select_q`` inverted in
+the depth mux), which survived in slice-8's draw, because no run had
+taken a queue past 213 nodes. The whole run above read the testbench
+while that phase was being added, and a run of the mutation check
+alone on 8b83751 caught mutant 5 too and left the same four survivors. Each was run by hand against
+all twelve testbench runs with every output traced in every cycle, and
+the traces matched the real RTL's exactly. The reasons why no port can
+show them are these:
+
+- 0 and 109, ``bitmap_any`` or ``pool_valid != 4'b1111`` stuck at 1 in
+  the free list's busy term. The term only enables clock gates. The
+  extra cycles reload registers with their own values or refresh the
+  search group, which decides which free node is claimed next, and node
+  numbers never reach a port. The cost is power only.
+- 27, ``cfg_write_q`` stuck at 0 in its hold branch. Its register is
+  clocked through a gate enabled by ``cfg_valid``, so with ``test_mode``
+  low every edge that reaches it takes the load branch. Only shift
+  mode uses the hold branch.
+- 29, ``!lookup_issue`` stuck at 1 in ``replica_free``. The top holds
+  broadcasts from the cycle of a replica request, so the last lookup is
+  issued at least two cycles before the replica access can start.
+
+A check of any of them needs an internal signal or a sequence that the
+interface specification forbids. The memories have a typical view
+only, so slack, power and drop figures that involve them are
+estimates.

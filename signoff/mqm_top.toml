@@ -105,6 +105,11 @@ scheme = "static"
 from   = ["pipe_id"]
 reason = "strap tied by the chip, which must not change while rst_n is high"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.spare_out"]
+reason = "the base slice drives its skip report pins low, so its timing view has no arc to them; the source-port change drives them from core_clk registers and its own configuration times them"
+
 # =====================================================================
 # Reserved bits
 # =====================================================================
