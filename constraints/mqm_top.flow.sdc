@@ -16,13 +16,22 @@ source $::env(FUNC_SDC_FILE)
 # scan_en is released, so that the flow times and repairs the shift
 # paths at core_clk. Sign-off's own modes hold it by case analysis. It
 # takes the budget of the scan ports in this mode.
-#
-# test_mode stays at 0. It is static in both sign-off modes, and
-# released it put a false 1,176 ps path on the root clock gate's test
-# input, which is clocked some 200 ps ahead of the registers.
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 470 $scan_enable
 set_input_delay {*}$core -min 0   $scan_enable
+
+# test_mode is static in both sign-off modes, which hold it by case
+# analysis. Held at 0 throughout, its net was left alone by repair and
+# broke the slew limit at the clock gates' test inputs. Once the tree
+# is built it is released as a false path, so repair after global
+# routing buffers it like any net and no timing path starts at it.
+# Released from the start, it changed placement enough to lengthen the
+# top's tree by 44 ps.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set test_mode [get_ports test_mode]
+    unset_case_analysis $test_mode
+    set_false_path -from $test_mode
+}

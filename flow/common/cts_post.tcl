@@ -93,16 +93,6 @@ source $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
 
-# Repair ignores a net held constant, but sign-off limits its slew all
-# the same, so the test mode net is repaired once with its case
-# analysis lifted. This goes ahead of hold repair, which can use up the
-# buffers that repair may insert.
-if {[info exists ::env(REPAIR_TEST_MODE_SLEW)] && $::env(REPAIR_TEST_MODE_SLEW)} {
-    unset_case_analysis [get_ports test_mode]
-    repair_design_helper
-    set_case_analysis 0 [get_ports test_mode]
-}
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

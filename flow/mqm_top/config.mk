@@ -104,7 +104,3 @@ export HOLD_SLACK_MARGIN = 30
 # Repair after the tree removed the input buffers of axi_awaddr[7] and
 # axi_awvalid, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
-
-# test_mode is held at 0 in the flow's constraints, so repair left the
-# slew of its net to the clock gates' test inputs over the limit.
-export REPAIR_TEST_MODE_SLEW = 1
