@@ -32,6 +32,13 @@ slice-8  mqm_slice  routed       +31.8     0.0    +9.5         2   0     2,968  
 top-3    mqm_top    routed       -87.4  -476.1   -16.3       542   0     8,273   59,169  069fda3, f6a23fe
 top-4    mqm_top    routed       +42.3     0.0   +13.0       787   0     8,651   63,000  069fda3, b651720
 top-5    mqm_top    routed       +46.1     0.0    +5.9       650   0     8,535   62,132  069fda3, 66cee36
+slice-9  mqm_slice  routed       +35.9     0.0    +6.9         9   3     2,994   22,179  d0d957b, 76f9f22
+slice-10 mqm_slice  routed       +36.2     0.0    +6.6         9   0     2,994   22,179  d0d957b, a1578a9
+top-6    mqm_top    routed       +41.2     0.0    +4.6     1,835   0     8,746   63,030  d0d957b, c1fee8f
+top-7    mqm_top    routed       +60.6     0.0    +7.3     2,840   0     8,835   63,593  d0d957b, be57a92
+top-8    mqm_top    routed       +73.1     0.0   +12.3     2,793   0     8,760   64,011  d0d957b, f9214f7
+top-9    mqm_top    routed       +65.1     0.0    +2.8     2,545   0     8,809   64,376  d0d957b, trial
+top-10   mqm_top    routed       +45.0     0.0    +4.8     2,785   0     8,763   64,000  d0d957b, 1716af3
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -57,3 +64,8 @@ The records are these:
   slice-8 and top-5.
 - ``slice-8-signoff.rst``: the whole sign-off run of slice-8, which
   passes.
+- ``slice-9-freeze.rst``: runs slice-9 and slice-10, the frozen RTL
+  routed, the router's markers, and the whole sign-off of slice-10,
+  which passes.
+- ``top-6-freeze.rst``: runs top-6 to top-8, the frozen RTL routed at
+  the top, its slew misses and their fixes, and its whole sign-off.

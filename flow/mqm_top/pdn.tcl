@@ -24,7 +24,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # tracks.
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  1.080 -offset 0.540
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 1.500
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch 10.800 -offset 2.700 -extend_to_boundary
+# The M7 straps carry the slices' current from the die edges. At a
+# 10.8 um pitch the drop read 1.59% on VSS and 1.41% on VDD in the
+# middle of the upper slices, against a 1.5% share.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch  5.400 -offset 2.700 -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
