@@ -101,6 +101,10 @@ export SCAN_FIRST_CHAIN = 32
 # repair after global routing and the extracted layout.
 export HOLD_SLACK_MARGIN = 30
 
+# The slices' clock pins are balanced ahead of the common steps
+export POST_CTS_TCL        = $(TOP_FLOW_DIR)/cts_post.tcl
+export COMMON_POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
+
 # Repair after the tree removed the input buffers of axi_awaddr[7] and
 # axi_awvalid, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
