@@ -147,12 +147,16 @@ VIEWS_STAMP := $(STAMPS)/views.$(VIEWS_KEY)
 
 # The stock flow runs in a clean environment and reads the level's
 # configuration itself.
+# A level's layout repeats exactly only at a fixed thread count, so a
+# level's settings may pin it (FLOW_THREADS) over THREADS.
+LAYOUT_THREADS := $(or $(FLOW_THREADS),$(THREADS))
+
 ORFS = env -i PATH="$$PATH" HOME="$$HOME" QT_QPA_PLATFORM=offscreen \
     $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
     WORK_HOME=$(ORFS_DIR) \
-    NUM_CORES=$(THREADS) \
+    NUM_CORES=$(LAYOUT_THREADS) \
     DONT_USE_CELLS="$(PROJECT_DONT_USE)" \
     $(ORFS_TOOL_SETTINGS)
 

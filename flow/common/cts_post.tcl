@@ -92,7 +92,6 @@ source $::env(FLOW_SDC_FILE)
 # =====================================================================
 
 estimate_parasitics -placement
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,9 @@ export DESIGN_NICKNAME = mqm_slice
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
+# Layout threads, those of run slice-10
+FLOW_THREADS = 8
+
 SLICE_FLOW_DIR := $(PROJECT_DIR)/flow/mqm_slice
 
 # =====================================================================

@@ -8,6 +8,9 @@ export DESIGN_NICKNAME = mqm_top
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
+# Layout threads, those of run top-12
+FLOW_THREADS = 6
+
 TOP_FLOW_DIR := $(PROJECT_DIR)/flow/mqm_top
 
 # =====================================================================
