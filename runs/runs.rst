@@ -39,6 +39,8 @@ top-7    mqm_top    routed       +60.6     0.0    +7.3     2,840   0     8,835  
 top-8    mqm_top    routed       +73.1     0.0   +12.3     2,793   0     8,760   64,011  d0d957b, f9214f7
 top-9    mqm_top    routed       +65.1     0.0    +2.8     2,545   0     8,809   64,376  d0d957b, trial
 top-10   mqm_top    routed       +45.0     0.0    +4.8     2,785   0     8,763   64,000  d0d957b, 1716af3
+top-11   mqm_top    routed       +35.3     0.0   +12.3     3,554   0     8,794   63,723  d0d957b, a6fe94f
+top-12   mqm_top    routed       +24.2     0.0   +13.2     4,173   0     8,740   63,295  d0d957b, 35495d7
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -67,5 +69,8 @@ The records are these:
 - ``slice-9-freeze.rst``: runs slice-9 and slice-10, the frozen RTL
   routed, the router's markers, and the whole sign-off of slice-10,
   which passes.
-- ``top-6-freeze.rst``: runs top-6 to top-8, the frozen RTL routed at
-  the top, its slew misses and their fixes, and its whole sign-off.
+- ``top-6-freeze.rst``: runs top-6 to top-12, the frozen RTL routed at
+  the top, its slew, drop and skew misses and their fixes, and the
+  whole sign-off of top-12.
+- ``checks-2-project.rst``: the project's own checks on the layouts of
+  the sign-off runs of slice-10 and top-12.
