@@ -716,11 +716,12 @@ report a cycle, returns a grant toggle and feeds a fifth decrement
 port of the fan-out table. Sharing the four response lanes' ports
 instead would take output slots from egress whenever the lanes carry
 four copies, which the target of four out a cycle does not allow. The
-pick and the fifth port cost 2,266 cells at synthesis (39,389 against
-37,123 without them), mostly in the 256 counts' subtractions, and are
-part of the base because an ECO of that size would exceed the limit
-of 2% of the top's instances. In the base the slices drive
-``spare_out`` low, so the pick never fires.
+pick and the fifth port cost 2,266 cells at synthesis (39,389 in run
+top-6 against 37,123 in top-2), mostly in the 256 counts' subtractions,
+and are part of the base because an ECO of that size would exceed the
+limit of 2% of the top's instances. In the base the slices drive
+``spare_out`` low, so the pick never fires, and a unit testbench
+(``tb/unit``) checks the pick and the fifth port on their own.
 
 The change of the slice must also:
 
