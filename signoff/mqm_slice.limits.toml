@@ -27,3 +27,10 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 48% utilization: 7,969 um2 of standard cells (taps included) and
+# macros at RTL freeze over the core, with about 1.1 um of core margin each side
+[[goal]]
+figure = "die_area_um2"
+min    = 17000
+max    = 17400

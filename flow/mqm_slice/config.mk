@@ -32,11 +32,12 @@ export SYNTH_BLACKBOXES =
 # Floorplan
 # =====================================================================
 
-# The core holds 48% standard cells and macros, taken from the first
-# full placement (2,739 um2 of cells and taps, 5,056 um2 of macros).
-# 96.66 x 173.88 um die (1:1.80), core inset by 1.08 um on each side.
-export DIE_AREA  = 0 0 96.66 173.88
-export CORE_AREA = 1.08 1.08 95.58 172.80
+# The core holds 48% standard cells and macros, taken from the routed
+# slice at RTL freeze (slice-10: 2,913.2 um2 of cells and taps, 5,056.1
+# um2 of macros). 95.58 x 173.61 um core (1,770 sites by 643 rows),
+# inset by 1.08 um on each side: a 97.74 x 175.77 um die (1:1.80).
+export DIE_AREA  = 0 0 97.74 175.77
+export CORE_AREA = 1.08 1.08 96.66 174.69
 
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -55,6 +56,12 @@ export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 4
+
+# =====================================================================
+# Routing
+# =====================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
 
 # =====================================================================
 # Views

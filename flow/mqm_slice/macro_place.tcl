@@ -38,12 +38,28 @@ proc macro_size {master_name} {
 }
 
 # Origins snap to the site width in x and to the M4 pitch in y, which
-# puts every macro pin on an M4 track.
+# puts every macro pin on an M4 track. A macro whose pins face west is
+# then moved west by whole sites until its pin edge lies within a
+# quarter pitch of an M5 track: a node bank whose pin edge fell midway
+# between two tracks left some 500 M4 spacing faults at its pins.
+set m5_grid    [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin  [lindex [$m5_grid getGridX] 0]
+set m5_pitch   [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set site_width [expr {round(0.054 * $dbu)}]
+
 proc put {name x y orientation} {
-    set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set x_dbu [expr {int(floor($x * $dbu / $::site_width + 1e-6)) * $::site_width}]
+    if {$orientation eq "R0"} {
+        while {abs(($x_dbu - $::m5_origin) % $::m5_pitch - $::m5_pitch / 2) < $::m5_pitch / 4} {
+            incr x_dbu -$::site_width
+        }
+    }
+    set x [expr {double($x_dbu) / $dbu}]
     set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    [$block findInst $name] setPlacementStatus FIRM
 }
 
 set heads    [macros_of fakeram_256x128]
