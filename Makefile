@@ -38,7 +38,7 @@ help:
 	@echo "make check-floorplan-cases  shows that each bad input fails"
 	@echo "make ci                     every CI step below, then fails if any failed"
 	@echo "make ci-function            testbench, coverage and mutants under the sign-off command"
-	@echo "make ci-unit                unit testbench of the top's skip report path"
+	@echo "make ci-unit                unit testbenches of the top's skip path and of the slice"
 	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
 	@echo "make ci-floorplan           check-floorplan on the ci-flow slice"
@@ -369,13 +369,16 @@ ci-early:
 	echo "early sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
-# The testbench, its coverage and its mutants run under the sign-off
-# command at the top, where the slice is tested in place. The slice's own configuration
-# is held to its lock and design description.
-# The top's skip report path, which no port of the base shows
+# Unit testbenches: the top's skip report path, which no port of the
+# base shows, and the slice's clock gate enables and the port sequences
+# that the top never makes. Both run even if the first fails.
 ci-unit:
-	bash tb/unit/run.sh
+	@bash tb/unit/run.sh; top=$$?; bash tb/unit_slice/run.sh; slice=$$?; \
+	[ $$top -eq 0 ] && [ $$slice -eq 0 ]
 
+# The testbench, its coverage and its mutants run under the sign-off
+# command at the top, where the slice is tested in place. The slice's
+# own configuration is held to its lock and design description.
 ci-function:
 	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --only lock,design \
 	    --out build/signoff-function-slice; slice=$$?; \

@@ -1181,6 +1181,10 @@ module mqm_tb;
   longint phase_errors = 0;
   longint idle_errors  = 0;
 
+  // last cycle of a test_mode window, whose extra axi_clk edges the
+  // phase checks must not count
+  longint test_mode_until = -100;
+
   function automatic void check_cycle_rules();
     if (cyc < RESET_REACH) return;
     if (s_adm_ready !== 4'h0 && s_adm_ready !== 4'hF) fail($sformatf("adm_ready lanes differ: %b", s_adm_ready));
@@ -1218,7 +1222,7 @@ module mqm_tb;
     end
 
     // axi_clk edges alternate, and AXI outputs move only on them
-    if (axi_running() && phase_errors < 5) begin
+    if (axi_running() && cyc > test_mode_until + 2 && phase_errors < 5) begin
       if (s_phase === s_phase_prev) begin
         phase_errors++;
         fail("axi_phase did not alternate");
@@ -1308,6 +1312,15 @@ module mqm_tb;
   function automatic longint first_arready(longint from);
     return arready_first >= from ? arready_first : -1;
   endfunction
+
+  // With test_mode high every clock gate is open and axi_clk runs at the
+  // core rate, so the window is kept clear of AXI handshakes.
+  task automatic test_mode_window(int cycles);
+    test_mode       = 1'b1;
+    test_mode_until = cyc + cycles;
+    step(cycles);
+    test_mode       = 1'b0;
+  endtask
 
   task automatic wait_core_ready();
     longint start = cyc;

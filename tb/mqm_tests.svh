@@ -1299,6 +1299,20 @@
     axi_wait_all();
     axi_ready_rate = 100;
 
+    // Head writes with test_mode high while the slice serves them. Its
+    // gates stay open then, and it must still hold the request it took.
+    // The request reaches the slice five cycles after the write handshake,
+    // so the window opens one cycle later and ends before the head merge.
+    for (int s = 0; s < SLICES; s++) begin
+      axi_item it = axi_push(1'b1, slice_base(s) + 18'(4 * (700 + s)), {16'h0, 8'hA5, 8'(s)}, 4'b0011, CHECK_MODEL, 0);
+      while (!(it.addr_done && it.data_done)) step(1);
+      step(6);
+      test_mode_window(2);
+      axi_wait(it);
+      check_reg(slice_base(s) + 18'(4 * (700 + s)));
+      axi_wait_all();
+    end
+
     // PENDING and FREE_NODES with traffic held in the block
     program_uniform(60, 600, 2);
     axi_wait_all();
