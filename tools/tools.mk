@@ -70,3 +70,6 @@ endef
 
 # The stock flow runs on the router, which takes OpenROAD's commands.
 ORFS_TOOL_SETTINGS := OPENROAD_EXE=$(ROUTER_EXE)
+
+# Cells and registers of each unit, for the specification's size table
+include $(CURDIR)/tools/size.mk
