@@ -444,8 +444,8 @@ Offset           Name          Type  Content
 0x3000           FREE_NODES    RO    free nodes, 11 bits
 0x3004           MC_DROPS      RO    multicasts dropped for lack of nodes, 16 bits, saturating
 0x3008           UC_DROPS      RO    unicasts dropped with no free node, 16 bits, saturating
-0x3010           WATERMARK     --    reserved, reads zero
-0x3014           LOW_WATER     --    reserved, reads zero
+0x3010           WATERMARK     --    reads zero in base, revision eco in section 7.5
+0x3014           LOW_WATER     --    reads zero in base, revision eco in section 7.5
 ===============  ============  ====  ==============================================================
 
 A write takes effect for the bytes whose strobes are set. The group
@@ -477,4 +477,150 @@ node exhaustion in one slice                            ``adm_node_low`` is high
 AXI read and write in one cycle                         order free
 configuration access during core reset or head clear    not accepted; accepted ones complete with SLVERR
 AXI reset alone during a slice access                   the slice completes the access, and the response is lost
+======================================================  ==============================================================
+
+7. Revision eco
+===============
+
+Revision ``eco`` adds source-port pruning (ECO A) and the free-node
+watermark (ECO B) to the base. Both changes are inside the slice. The
+top's ports, registers and timing are those of the base, except where
+this section says otherwise. The subsections below extend or replace the base's text in the
+sections that they name.
+
+7.1 Multicast (section 2.3)
+---------------------------
+
+In revision ``eco`` a replica whose global port (32 x ``pipe_id`` + 4 x
+slice + record port) equals the multicast's source port (descriptor
+bits 48:42) is not queued. It gives no enqueue event and no response.
+The slice's accepted count in ``cnt_count`` still includes it, and the
+top's fan-out count drops by one for it through a skip report
+(section 7.4). A multicast whose every accepted replica is skipped is
+released with no response.
+
+7.2 Fan-out count and release (section 2.6)
+-------------------------------------------
+
+In revision ``eco`` a skip report takes the decrement port of its own,
+so one count can drop by up to four returned copies and one skip in
+the same cycle. The release rule is unchanged. A release follows the
+response of the tag's last copy and the last skip report of the tag.
+
+7.3 Resets (section 3.2)
+------------------------
+
+The next table gives what each reset does to the state that revision
+``eco`` adds.
+
+=============  =========================================================================
+Reset          Effect in revision ``eco``
+=============  =========================================================================
+``rst_n``      Clears the slice's held skip report (tag, report toggle and registered
+               grant) and, in the same cycle, the top's grant toggles and fan-out
+               table, so a report held at the reset is dropped and never taken
+               afterwards. Clears ``WATERMARK`` and ``LOW_WATER`` to 0.
+               ``LOW_WATER`` stays 0 until ``cfg_ready`` is high again.
+``axi_rst_n``  No effect on the skip report path, ``WATERMARK`` or ``LOW_WATER``.
+=============  =========================================================================
+
+7.4 Slice ports (section 4)
+---------------------------
+
+The spare pins carry the skip reports in revision ``eco``, as the next
+table shows. Every other slice port is unchanged.
+
+=============  ====  =====  ===================================================================
+Port           Dir   Width  Description in revision ``eco``
+=============  ====  =====  ===================================================================
+``spare_in``   in    4      bit 0 skip grant toggle, registered in the slice. Bits 3:1
+                            reserved, tied low and unread.
+``spare_out``  out   12     bits 7:0 fan-out tag of the held report, bit 8 report toggle,
+                            both from registers and low after a core reset. Bits 11:9
+                            reserved and driven low.
+=============  ====  =====  ===================================================================
+
+Skip reports. The slice makes at most one report at a time. When its
+walker skips a replica, it places the packet's fan-out tag on
+``spare_out[7:0]`` and inverts ``spare_out[8]`` in the same cycle. A
+report is waiting while ``spare_out[8]`` differs from ``spare_in[0]``
+as registered in the slice, and the tag stays steady while it waits.
+In each cycle the top takes one waiting report in round-robin order
+over the slices, judged by its own grant register, inverts that
+slice's ``spare_in[0]`` at the end of the cycle and decrements the
+tag's count at the end of the next. The slice registers
+``spare_in[0]`` one cycle later, and can make its next report in the
+cycle after that. The timing of one report is given in the next
+table, with *s* the cycle in which the slice skips the replica.
+
+=====  ======  ================================================================
+Cycle  Level   Event
+=====  ======  ================================================================
+s      slice   replica skipped, tag and report toggle loaded at the end
+s+1    slice   report on ``spare_out``
+s+1    top     report taken, grant toggle inverted at the end
+s+2    top     count decremented at the end
+s+2    slice   ``spare_in[0]`` inverted, registered at the end
+s+3    slice   report no longer waiting, next skip possible
+=====  ======  ================================================================
+
+While a report waits, the walker stops at the next replica to be
+skipped, and the slice's clock stays running so that the grant is
+seen. A slice whose report waits for other slices' reports is served
+within eight cycles.
+
+7.5 Slice registers (section 5.3)
+---------------------------------
+
+Revision ``eco`` maps the two reserved offsets as the next table
+shows. Every other slice register is unchanged.
+
+===============  ============  ====  ==============================================================
+Offset           Name          Type  Content
+===============  ============  ====  ==============================================================
+0x3010           WATERMARK     RW    bits 9:0 low-water threshold in free nodes (0 to 1,023),
+                                     bits 31:10 read zero, 0 after a core reset
+0x3014           LOW_WATER     RW1C  bit 0 sticky low-water flag, bits 31:1 read zero,
+                                     0 after a core reset
+===============  ============  ====  ==============================================================
+
+``LOW_WATER`` is set at the end of every cycle in which ``cfg_ready`` is
+high and the free node count that ``FREE_NODES`` reads is at or below
+``WATERMARK``. It reads 1 from the next cycle on, and stays 1 while the
+count recovers, until software clears it. A write clears it only when
+byte strobe 0 is set and bit 0 of the data is 1. A write of 0 to bit 0,
+and writes to bits 31:1, change nothing.
+
+``WATERMARK`` takes the bytes whose strobes are set, strobe 0 for bits
+7:0 and strobe 1 for bits 9:8. A new value is compared from the cycle
+in which ``cfg_done`` of its write is on the slice's pins.
+
+Both registers are read and written like the other slice registers,
+including in the first cycle after ``cfg_ready`` rises. The count is
+not compared while ``cfg_ready`` is low after a core reset, so the flag
+cannot set during the head memory clear.
+
+7.6 Conflicts (section 6)
+-------------------------
+
+The outcome of the cases that revision ``eco`` adds is given in the
+next table.
+
+======================================================  ==============================================================
+Case                                                    Outcome
+======================================================  ==============================================================
+``LOW_WATER`` set and cleared in one cycle              the flag stays set
+clear of ``LOW_WATER`` while the count is at or below   the flag stays set, and a clear after the count has risen
+``WATERMARK``                                           above it takes effect
+``WATERMARK`` write and a free count change in one      the count is compared with the old value in that cycle and
+cycle                                                   with the new value from the next
+skip report and returned copies of one tag in one       all decrements land in that cycle
+cycle
+second skip while a report waits                        the walker waits at that replica until the grant is
+                                                        registered, and the replicas behind it wait too
+replica memory access while a report waits              the access waits until the grant is registered
+skipped replica and the node reserve                    the node reserved for it returns to the spare count in the
+                                                        cycle of the skip
+core reset while a report waits                         the report is dropped in the slice and the top together and
+                                                        never decrements a count
 ======================================================  ==============================================================
