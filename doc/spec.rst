@@ -102,6 +102,120 @@ clock constraint, gave about 15,600 cells for the fan-out table and
 about 12,300 for the dispatch. These two units alone exceed the
 review's estimate of 27,000 for the whole top.
 
+1.3.1 Size by unit
+~~~~~~~~~~~~~~~~~~
+
+The cells of each unit are counted in a second synthesis of each level,
+in which every module is built in its place with the timing of the
+whole design and no logic crosses a module border. It reads the same
+libraries, excluded cells and flow constraints as the flow's own
+synthesis. The clock divider and the clock gates of the top are
+flattened, since the top's constraints define ``axi_clk`` on the
+divider's gate by its flat name. The figures are those of the frozen
+RTL (d0d957b), with the slices read through their provisional views,
+and come from ``make size-by-unit``.
+A unit's cells include its registers and clock gates.
+
+The top's units are given in the next table. ``mqm_top`` itself holds
+no registers, so every boundary and pipeline register is counted in
+the unit that declares it.
+
+=======================================  ======  =========  ===========
+Unit                                     Cells   Registers  Clock gates
+=======================================  ======  =========  ===========
+Fan-out table (``mqm_fanout_table``)     15,749  2,736      20
+Release encoders (``mqm_first_one``, 2)  787     0          0
+Unicast FIFOs (8 of 4 x 52 bits)         7,840   1,768      40
+Request FIFOs (8 of 16 x 11 bits)        4,807   1,512      136
+Multicast FIFO (8 x 61 bits)             1,370   501        9
+Dispatch, without its FIFOs              2,966   1,228      15
+Response merge                           2,186   796        12
+Admission                                1,304   283        4
+Dequeue route, without its FIFOs         651     155        12
+Configuration core                       530     146        2
+AXI endpoint                             410     118        0
+Skip pick                                183     20         1
+Enqueue events                           161     48         8
+Reset control, with its synchronizers    43      20         0
+Clock divider                            4       3          1
+``mqm_top`` itself                       14      0          0
+Total                                    39,005  9,334      260
+Flat synthesis                           38,997  9,330      260
+=======================================  ======  =========  ===========
+
+The three kinds of FIFO are instances of ``mqm_lane_fifo``. The eight
+``mqm_slice`` instances come on top of these figures. The units add up
+to 8 cells and 4 registers more than the flat synthesis. The four
+registers are the two low address bits of the AXI endpoint's read and
+write addresses, which the configuration core never reads. The flat
+synthesis removes them, but at a kept border they drive a port. Both
+syntheses read the provisional slice views. With the eight slice
+instances the flat synthesis reports 39,005 cells, 317 below the
+39,322 of top-12, whose synthesis read the routed slice's views.
+
+The slice's modules are given in the next table. The ``mqm_clock_gate``
+instances (70) are counted in the modules that hold them, and
+``mqm_sync`` is not used in the slice.
+
+=============================================  ======  =========  ===========
+Module                                         Cells   Registers  Clock gates
+=============================================  ======  =========  ===========
+Free list (``mqm_free_list``)                  6,033   1,195      17
+Queue state (``mqm_queue_state``)              4,116   960        32
+Walk FIFO (``mqm_walk_fifo``)                  1,927   538        8
+Walker (``mqm_walker``)                        1,686   452        5
+Configuration (``mqm_config``)                 793     78         0
+``mqm_slice`` itself                           577     210        5
+Multicast lookup (``mqm_lookup``)              356     76         1
+Node memory (``mqm_node_memory``)              306     3          0
+Dequeue (``mqm_dequeue``)                      285     90         2
+Append (``mqm_append``)                        124     12         0
+Total of standard cells                        16,203  3,614      70
+Flat synthesis                                 15,427  3,614      70
+``fakeregfile_128x64`` in ``mqm_node_bank``    8       -          -
+``fakeram_256x128`` in ``mqm_head_ram``        1       -          -
+``fakeram_256x64`` in ``mqm_replica_ram``      2       -          -
+=============================================  ======  =========  ===========
+
+The slice's modules add up to 776 cells (5.0%) more than the flat
+synthesis, with the same registers and 0.1% more area. Registers are
+flip-flops with an inverted output, and a value that leaves a kept
+module needs an inverter inside it, so the kept synthesis has 833 more
+inverters. The slice's figures are therefore up to 5% high, almost all
+of it in the smallest cell.
+
+The requirements' estimate of 18,000 cells for the top, and the
+review's 27,000, counted about 14,800 cells for the fan-out table and
+about 12,000 for the boundary registers and FIFOs. The table shows
+where the RTL's parameters go beyond that. The fan-out table holds 256
+entries of an 8-bit count, a counted flag and a pending bit (2,560
+registers). Each entry subtracts up to five decrements a cycle, one
+from each of the four copy lanes and one from the skip report. With
+the table's tag decoders this takes about 51 cells an entry beside the
+registers. With its two
+256-bit release encoders the table comes to 16,536 cells. The 17 lane
+FIFOs hold 3,781 registers, and each bank is written through a
+four-way compaction mux and read through a mux as deep as the FIFO, so
+the FIFOs come to 14,017 cells on their own. The dispatch, response
+merge, admission and dequeue route add 7,107 cells around 2,462
+boundary and pipeline registers, among them the two 256-bit skid rows,
+the slices' 66-bit response registers and the four 64-bit output
+lanes, which the estimate left out. The control units and ``mqm_top``
+itself add 1,345 cells.
+
+The top's own logic is therefore about 39,000 cells by the design's
+parameters, and no synthesis setting brings it near 18,000. The
+planned size of the locked limits stays at 36,000, twice the
+requirements' estimate, and the measured size lies 8% above it and
+inside the size check of 54,000. Planned from this table, the top
+would be 40,000 cells. Nothing is padded or cut, since every unit
+above carries function that the interface specification asks for.
+
+The slice stays under its estimate of 24,000 with ``NODES`` at 1,024.
+Its largest modules are the free list, whose 1,024-node bitmap is held
+in flip-flops, and the queue state, which keeps a 10-bit head, tail
+and depth for each of its 32 queues in flip-flops (960 registers).
+
 2. Units and pipeline
 =====================
 
@@ -464,6 +578,10 @@ In the ``func`` mode ``test_mode`` and ``scan_en`` are low. In the
 ``shift`` mode ``test_mode`` opens every clock gate and the divider, and
 all registers shift on ``scan_clk`` at 100 MHz.
 
+The clock gates only save power. With ``test_mode`` high and
+``scan_en`` low every gate is open and the core does what it does in
+the ``func`` mode, except that ``axi_clk`` runs at the core rate.
+
 5. Floorplan
 ============
 
@@ -680,14 +798,30 @@ wherever a chain passes between clock domains (``core_clk`` and
 ``axi_clk`` at the top). No chain ends on a synchronizer's first stage.
 ``scan_en`` is buffered as a tree.
 
-10. ECO readiness
-=================
+10. Revisions and functional changes
+====================================
 
-Two functional changes are expected after netlist freeze. Each will be
-a script on the routed base, proved equivalent to the changed RTL. The
-floorplan, macros, pins, power grid and clock tree stay fixed, and at
-most 2% of a level's instances may be added or moved. The base carries
-the hooks in the next table.
+Two revisions of the RTL ship. Revision ``base`` is the RTL frozen at
+``d0d957b`` and signed off. Revision ``eco`` is the base with two
+functional changes applied in order, ECO A (source-port pruning) and
+then ECO B (free-node watermark). Each change is kept as a patch
+against the base RTL and applied to a copy of it, so the frozen files
+stay as signed off. The rest of this specification describes the base
+where it does not name a revision.
+
+10.1 Rules for the changes
+--------------------------
+
+Each change will be a script on the routed base, proved equivalent to
+the changed RTL. The floorplan, macros, pins, power grid and clock
+tree stay fixed, and at most 2% of a level's instances may be added or
+moved. The changes add no clock gate, no top port and no slice port
+beyond the spare pins. Their new flops are clocked by existing gates
+and join the existing scan chains. No spare gates are placed in the
+base, so each change adds its cells by incremental placement and
+legalization.
+
+The base carries the hooks in the next table.
 
 ===  ===================================  =================================================
 ECO  Change                               Hook in the base
@@ -702,40 +836,172 @@ B    free-node watermark and sticky       ``WATERMARK`` and ``LOW_WATER`` offset
      11 flops
 ===  ===================================  =================================================
 
-ECO A skips a replica whose global port, 32 x ``pipe_id`` + 4 x
-``slice_id`` + port, equals the packet's source port, and the top
-decrements the count for each skip as a dequeue would. The source port
-is 7 bits (0 to 127) over all four pipes, so the slice needs
-``pipe_id`` to recognise the ingress port.
+The skip report pick and the fifth decrement port cost 2,266 cells at
+synthesis (39,389 in run top-6 against 37,123 in top-2), mostly in the
+256 counts' subtractions. They are part of the base because an ECO of
+that size would exceed the limit of 2% of the top's instances. Both
+changes are therefore confined to the slice, and the top's RTL is the
+same in both revisions.
 
-A skip reaches the count through the spare pins (interface
-specification, section 4). The slice holds one report, the packet's
-fan-out tag and a toggle, and its walker stops at a second skip while
-one is held. The top's pick (``mqm_skip_pick``) takes one waiting
-report a cycle, returns a grant toggle and feeds a fifth decrement
-port of the fan-out table. Sharing the four response lanes' ports
-instead would take output slots from egress whenever the lanes carry
-four copies, which the target of four out a cycle does not allow. The
-pick and the fifth port cost 2,266 cells at synthesis (39,389 in run
-top-6 against 37,123 in top-2), mostly in the 256 counts' subtractions,
-and are part of the base because an ECO of that size would exceed the
-limit of 2% of the top's instances. In the base the slices drive
-``spare_out`` low, so the pick never fires, and a unit testbench
-(``tb/unit``) checks the pick and the fifth port on their own.
+The cells that each change adds are given in the next table. Each
+changed unit was synthesized alone, with a clock constraint only,
+before and after the change, and the share is taken of the 20,035
+instances of the placed slice (slice-5). Together the two changes take
+0.6% of the slice against the limit of 2%.
 
-The change of the slice must also:
+======  ===============  ===========  =============  =====
+ECO     Unit             Cells added  Of them flops  Share
+======  ===============  ===========  =============  =====
+A       walker           64           11             0.32%
+A       lookup           2            0              0.01%
+B       configuration    53           11             0.26%
+======  ===============  ===========  =============  =====
 
-- return the node reserved for each skipped replica to the lookup's
-  spare count, because a skip takes no node (otherwise the reserve
-  shrinks by one for each skip and the slice drops every multicast
-  after about 900 of them),
-- keep the slice's root clock gate open while a report is held,
-  because the grant toggle is not in the gate's enable.
+Synthesis of the whole slice gives 3,614 registers in the base, 3,625
+with ECO A and 3,636 with both changes. Its cell count (15,438, 15,477
+and 15,387) moves more with the restructuring of the rest of the slice
+than with the changes, so the unit figures are the ones to use.
 
-Both levels then take the ECO's new flops onto existing clock leaves
-and scan chains. No spare gates are placed in the base. Each ECO adds
-its cells by incremental placement and legalization within the limit
-of 2% of a level's instances.
+10.2 ECO A, source-port pruning (revision eco)
+----------------------------------------------
+
+A multicast replica whose global port equals the packet's source port
+is not queued. The global port of a record is 32 x ``pipe_id`` + 4 x
+``slice_id`` + port, so the slice compares the 7-bit source port with
+``{pipe_id, slice_id, port}``. A unicast is never pruned.
+
+The walker makes the decision when it loads a record into its append
+candidate, and registers it beside the candidate. A skipped candidate
+takes one cycle in the candidate register, but no node, no append slot
+and no enqueue event, so a skip never waits for a free node or a
+unicast. Copies of one multicast that are not skipped keep their
+record order.
+
+The lookup is unchanged. ``cnt_count`` still reports every replica of
+the group, and one node is still reserved for each. Two duties follow
+from that:
+
+- The node reserved for a skipped replica returns to the lookup's
+  spare count in the cycle of the skip. Without it, every skip would
+  shrink the reserve by one, and a flood whose ingress port is in one
+  slice would leave ``uc_node_low`` high for good after about 930
+  packets.
+- The top decrements the packet's fan-out count once for each skip,
+  as it does for each copy returned. The count reaches zero when the
+  last copy has been returned and every skip has been reported. A
+  packet whose only replica is its ingress port is released with no
+  response.
+
+A skip is reported on the spare pins. The slice holds one report at a
+time in the tag register (``spare_out[7:0]``), the report toggle
+(``spare_out[8]``) and a register of the grant toggle on
+``spare_in[0]``. A skip loads the tag and inverts the report toggle. A
+report is held while the report toggle differs from the registered
+grant. A candidate that must be skipped while a report is held waits,
+and the walker stops behind it until the grant has been registered.
+
+The stages of a skip of the group's first replica, counted from the
+cycle *P* of section 2.6, are given in the next table. They assume that
+the top's pick takes the report in its first cycle.
+
+=====  ======  ==================================================================
+Cycle  Level   Step
+=====  ======  ==================================================================
+P+5    slice   port compared, record loaded into the candidate at the end
+P+6    slice   candidate skipped, spare count, tag and toggle loaded at the end
+P+7    slice   report on ``spare_out``
+P+7    top     report picked, grant toggle inverted at the end
+P+8    top     count decremented at the end
+P+8    slice   grant on ``spare_in[0]``, registered at the end
+P+9    slice   report no longer held, the next skip can leave the candidate
+=====  ======  ==================================================================
+
+The count is written at the end of *P*\ +5 and the first skip reaches
+it at the end of *P*\ +8, so a decrement never precedes the set.
+Consecutive skips in one slice are three cycles apart, and more when
+the pick serves other slices first. The pick takes one report a cycle
+in round-robin order, so a waiting report is taken within eight cycles.
+
+A held report counts as walker activity. The walker's clock gate and
+the slice's root gate therefore stay open until the grant is
+registered, because the grant toggle is in neither enable. One side
+effect is that a replica memory access, which waits for an idle
+walker, also waits for the grant of a report held at the end of the
+last walk.
+
+The core reset clears the slice's tag, report toggle and registered
+grant. The top resets the pick's grant toggles and the fan-out table
+from the same registered reset copy, in the same cycle, so a report
+held at a core reset is dropped together with the count it belonged
+to, and neither side sees a report after the reset. The AXI reset does
+not touch the path.
+
+10.3 ECO B, free-node watermark (revision eco)
+----------------------------------------------
+
+Each slice compares its free node count with a threshold that software
+sets, and keeps a sticky flag when the count reaches it. The two
+registers are ``WATERMARK`` (offset 0x3010) and ``LOW_WATER`` (offset
+0x3014) in the slice window, described in the interface specification,
+section 5.3. The count is the one that ``FREE_NODES`` reads.
+
+``LOW_WATER`` is set at the end of every cycle in which the slice is
+ready (``cfg_ready`` high) and ``FREE_NODES`` is at or below
+``WATERMARK``, so it reads 1 from the next cycle on. It sets at the
+threshold and not one node before it. It stays set while the count
+recovers, and it is cleared by a write of 1 to bit 0 with byte strobe
+0 set. When a set and a clear meet in one cycle the flag stays set, so
+a clear while the count is still at or below the threshold has no
+effect. A new ``WATERMARK`` value is compared from the cycle in which
+``cfg_done`` of its write is on the slice's pins.
+
+The comparison starts once ``cfg_ready`` is high, which is after the
+head memory clear that follows every core reset. Up to then the flag
+stays low. After a core reset ``FREE_NODES`` is 992 (``NODES`` less 32) and
+``WATERMARK`` is 0, so the flag could not set earlier, and the rule
+makes the start explicit.
+
+The flag can become due in a cycle without other activity, for
+example when the last unicast takes a node from the allocation pool
+while the bitmap is empty. A set that is due but not yet made
+therefore keeps the slice's root gate open for that cycle.
+
+A core reset clears ``WATERMARK`` to 0 and ``LOW_WATER`` to 0. The AXI
+reset leaves both unchanged.
+
+10.4 Verification of the changes
+--------------------------------
+
+The testbench of revision ``eco`` models both changes and checks the
+cases in the next table, in addition to the runs of section 11. The
+unit testbench of the pick and the fifth decrement port stays as it
+is, because the top does not change.
+
+==============================================  ===============================================
+Case                                            Expected
+==============================================  ===============================================
+group whose only replica is the ingress port    count reaches zero, tag released with no
+                                                dequeue and no enqueue event
+skips on consecutive replicas                   one decrement each, the walker waits for the
+                                                grant, copies keep their order
+same port number in another slice or pipe       not skipped
+skips in several slices at once                 every report taken exactly once
+skip and response on one count in one cycle     both decrements land
+flood of skips in one slice, over 1,000         ``uc_node_low`` stays low, ``FREE_NODES`` and
+packets                                         ``MC_DROPS`` unchanged
+walk ending on a skip with nothing else active  the grant is registered and the next report
+                                                is made
+core reset with a report held, in traffic       no report and no decrement after the reset
+AXI reset with a report held, in traffic        the report completes as usual
+``FREE_NODES`` one above and at ``WATERMARK``   ``LOW_WATER`` 0, then 1 in the next cycle
+count recovering above ``WATERMARK``            ``LOW_WATER`` stays 1
+write 0, or write 1 without byte strobe 0       ``LOW_WATER`` unchanged
+clear while at or below ``WATERMARK``           ``LOW_WATER`` stays 1
+``WATERMARK`` byte strobes, all ones            bits 7:0 and 9:8 by strobe, reads 0x3FF
+core reset, and head clear after it             both registers 0, flag low until
+                                                ``cfg_ready``
+AXI reset                                       both registers unchanged
+==============================================  ===============================================
 
 11. Verification
 ================
@@ -762,7 +1028,8 @@ Run                        Aim
 ``+test=exhaust``          one slice filled through one port, node-low flag and drops
 ``+test=lanes``            lanes meeting on one slice or queue, bursts, empty queues
 ``+test=fields``           every descriptor field at its limits, fan-out tag reuse
-``+test=registers``        register map, byte strobes, unmapped and reserved addresses
+``+test=registers``        register map, byte strobes, unmapped and reserved addresses, head
+                           writes with ``test_mode`` high for two cycles
 ``+test=random``           random mix, one run for each seed
 =========================  ====================================================================
 
@@ -788,11 +1055,16 @@ after reset, and the placement report gives utilization and the SLVT
 share, which must stay at or below 28% of cells per level (3.2% in
 slice-4).
 
-The rest is not yet measured. The scripts for flat timing across both
-levels, for skew and insertion delay across both levels and for the
-idle-to-full power ratio need the clock trees, and will be written
-with them. The scan shift simulation needs the stitched netlist of
-both levels.
+Two unit testbenches cover what the top's ports cannot show. The one
+in ``tb/unit`` drives the top's skip pick and fifth decrement port,
+which the base slices never use. The one in ``tb/unit_slice`` drives a
+slice at its own ports. It requires every clock gate enable to stay
+low in idle windows, runs the slice with ``test_mode`` high, and sends
+a multicast zero to five cycles after a replica write, which the top
+never does. The project's own checks measure flat timing and the clock
+tree across both levels, the idle-to-full power ratio, the scan shift
+through the stitched netlists, the SLVT share and the four-state
+outputs.
 
 12. Departures from the architecture plan
 =========================================
