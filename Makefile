@@ -419,15 +419,17 @@ all:
 # checks on those runs. The slice runs first, since the top's levels
 # check reads its run. A whole run needs up to 36 GB, so the two never
 # overlap. Not part of CI.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?=
 SIGNOFF_SLICE   := build/signoff-slice-full
 SIGNOFF_TOP     := build/signoff-top-full
 
 signoff:
 	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(SIGNOFF_THREADS) final views
 	$(SUBMAKE) LEVEL=mqm_top THREADS=$(SIGNOFF_THREADS) final
-	@signoff run signoff/mqm_slice.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_SLICE); slice=$$?; \
-	signoff run signoff/mqm_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_TOP); top=$$?; \
+	@signoff run signoff/mqm_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_SLICE); slice=$$?; \
+	signoff run signoff/mqm_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP); top=$$?; \
 	$(MAKE) --no-print-directory check-project; project=$$?; \
 	echo "sign-off: slice exit $$slice, top exit $$top, project checks exit $$project"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$project -eq 0 ]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------
 # readme_picture.sh
-# Renders doc/layout.png from the top's latest layout
+# Layout pictures of the top and the routed slice
 # ---------------------------------------------------------------------
 
 set -euo pipefail
@@ -36,3 +36,11 @@ export LEF_FILES DEF_FILE=$def IMAGE=$PWD/build/readme_picture.png QT_QPA_PLATFO
 openroad -no_init -exit scripts/readme_picture.tcl > build/readme_picture.log 2>&1
 convert build/readme_picture.png -resize 720x doc/layout.png
 echo "doc/layout.png from $def"
+
+# The routed slice for the specification's floorplan section
+slice_def=$slice/6_final.def
+[ -f "$slice_def" ] || { echo "no routed slice under $slice"; exit 1; }
+export LEF_FILES="${LEF_FILES% *}" DEF_FILE=$slice_def IMAGE=$PWD/build/slice_picture.png
+openroad -no_init -exit scripts/readme_picture.tcl > build/slice_picture.log 2>&1
+convert build/slice_picture.png -resize x720 doc/slice_layout.png
+echo "doc/slice_layout.png from $slice_def"

@@ -92,6 +92,19 @@ source $::env(FLOW_SDC_FILE)
 # =====================================================================
 
 estimate_parasitics -placement
+
+# Hold repair ends at the margin, which the routed layout gets back
+# on extracted wires
+if {[info exists ::env(CTS_HOLD_REPAIR_TCL)]} {
+    source $::env(CTS_HOLD_REPAIR_TCL)
+}
+
+# Endpoints under the hold margin by class, ahead of repair
+if {[info exists ::env(CTS_HOLD_CLASSES_TCL)]} {
+    source $::env(CTS_HOLD_CLASSES_TCL)
+    report_hold_classes $::env(HOLD_SLACK_MARGIN)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

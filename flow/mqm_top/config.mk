@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = mqm_top
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
 
-# Layout threads, those of run top-12
+# Layout threads, those of run top-33
 FLOW_THREADS = 6
 
 TOP_FLOW_DIR := $(PROJECT_DIR)/flow/mqm_top
@@ -87,6 +87,12 @@ export PLACE_DENSITY        = 0.55
 # slew against 0.32 in the extracted layout. Repair aims 20% lower.
 export SLEW_MARGIN = 20
 
+# The dispatch FIFOs and the fan-out table each pack several thousand
+# cells into 40 um of the spine, and global routing overflowed there
+# by 1,600 to 3,000 edges. The placer swells cells until the wires'
+# demand is 60% of the tracks around them.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.6
+
 # Slice registers on the top's ideal clock in every timed placement step
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/slice_latency.tcl
 export PRE_RESIZE_TCL       = $(TOP_FLOW_DIR)/resize_pre.tcl
@@ -100,9 +106,13 @@ export SCAN_FIRST_CHAIN = 32
 # Clock tree
 # =====================================================================
 
-# The AXI inputs lost 26 ps of hold at the fast corner between the
-# repair after global routing and the extracted layout.
-export HOLD_SLACK_MARGIN = 30
+# A tree of BUFx16f and BUFx24 cells at the top reaches its registers
+# about 60 ps sooner than one of BUFx12 alone (top-20).
+export CTS_ARGS = -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+
+# Hold-failing endpoints are listed by class before repair
+export CTS_HOLD_CLASSES_TCL = $(PROJECT_DIR)/flow/common/hold_classes.tcl
 
 # The slices' clock pins are balanced ahead of the common steps
 export POST_CTS_TCL        = $(TOP_FLOW_DIR)/cts_post.tcl
@@ -111,3 +121,24 @@ export COMMON_POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_post.tcl
 # Repair after the tree removed the input buffers of axi_awaddr[7] and
 # axi_awvalid, which sign-off wants at every switching port.
 export SKIP_BUFFER_REMOVAL = 1
+
+# =====================================================================
+# Routing
+# =====================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
+
+# The tree routes on M5 to M7, clear of the spine's crowded M4, and its
+# buffers are sized for the lower resistance there: its latency fell by
+# about 90 ps against M4 to M7 (top-30 against top-29).
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Hold repair before detailed routing stops at the margin, and the
+# routed layout is brought back to it on extracted wires before the
+# router's markers are cleaned up. The stock route step drops
+# HOLD_SLACK_MARGIN, so that step takes it under a name of its own.
+export CTS_HOLD_REPAIR_TCL        = $(PROJECT_DIR)/tools/hold_repair.tcl
+export POST_DETAIL_ROUTE_TCL      = $(PROJECT_DIR)/flow/common/route_post.tcl
+export HOLD_DETAIL_ROUTE_TCL      = $(PROJECT_DIR)/flow/common/route_hold.tcl
+export CLEAN_DETAIL_ROUTE_TCL     = $(PROJECT_DIR)/flow/common/route_clean.tcl
+export DETAILED_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -20,9 +20,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # The rails reach the straps only through M2-M5 via stacks, so the M5
 # pitch sets most of the spine's drop. At 10.8 um it read 4.1% on the
 # placed top, at 2.16 um 1.3% and at 1.08 um 0.8%, against a 1.5%
-# share. M6 stays sparse because the spine is short of horizontal
-# tracks.
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  1.080 -offset 0.540
+# share. Each stack also takes M3 and M4 tracks at every rail, and at
+# 1.08 um the spine's horizontal layers overflowed in global routing.
+# M6 stays sparse because the spine is short of horizontal tracks.
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  2.160 -offset 0.540
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 1.500
 # The M7 straps carry the slices' current from the die edges. At a
 # 10.8 um pitch the drop read 1.59% on VSS and 1.41% on VDD in the

@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------
+# route_hold.tcl
+# Hold repair on the extracted routed layout
+# ---------------------------------------------------------------------
+
+# Hold is repaired on estimated wires before detailed routing, and some
+# endpoints lose up to 14 ps of it on the extracted layout, mostly scan
+# links between two gated groups whose subtrees the router lengthened.
+# Those under the margin are repaired here on extracted parasitics. The
+# new buffers are legalized with every other cell held in place, and
+# only the nets that changed are routed again.
+set block  [ord::get_db_block]
+set margin $::env(DETAILED_ROUTE_HOLD_MARGIN)
+
+# Each corner reads the extracted parasitics itself, as in the final
+# report, since one read left the fast corner's hold off.
+set spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+set worst [sta::worst_slack -min]
+puts [format "route_hold: worst hold slack %.1f ps on the extracted layout" $worst]
+
+if {$worst < $margin} {
+    # Cells and their places before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    if {[info exists ::env(CTS_HOLD_REPAIR_TCL)]} {
+        source $::env(CTS_HOLD_REPAIR_TCL)
+    }
+    global_route -start_incremental
+    repair_timing_helper -hold -hold_margin $margin
+    detailed_placement
+
+    # Nets of new cells and of cells that moved or were resized
+    set nets {}
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        if {![dict exists $before $name]} {
+            incr added
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    puts "route_hold: $added cells added, [dict size $nets] nets routed again"
+}
