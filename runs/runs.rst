@@ -13,7 +13,10 @@ standard-cell area, taps included, and cells count every instance but
 the macros and filler cells. From slice-5 and top-2 on, the flow times
 ``scan_en`` as a free input, and from slice-6 on ``test_mode`` is held
 at 0. The top's figures rest on the slice's views of the run named in
-its record.
+its record, slice-11's from top-14 on. Trial runs of top-13 to top-32
+ran from changed copies of the committed flow, which their records
+describe. top-32 ran top-33's settings on four threads in place of six
+and gave the same layout figures.
 
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 Run      Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
@@ -41,6 +44,28 @@ top-9    mqm_top    routed       +65.1     0.0    +2.8     2,545   0     8,809  
 top-10   mqm_top    routed       +45.0     0.0    +4.8     2,785   0     8,763   64,000  d0d957b, 1716af3
 top-11   mqm_top    routed       +35.3     0.0   +12.3     3,554   0     8,794   63,723  d0d957b, a6fe94f
 top-12   mqm_top    routed       +24.2     0.0   +13.2     4,173   0     8,740   63,295  d0d957b, 35495d7
+slice-11 mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990   21,860  d0d957b, a5c8228
+top-13   mqm_top    clock tree      --      --      --        --  --        --       --  d0d957b, trial
+top-14   mqm_top    routed       +14.5     0.0    -6.1     1,970   0     8,024   55,000  d0d957b, trial
+top-15   mqm_top    routed       +69.8     0.0    +2.1     1,677   0     8,177   55,367  d0d957b, trial
+top-16   mqm_top    global rt.      --      --      --     4,228  --        --       --  d0d957b, trial
+top-17   mqm_top    global rt.      --      --      --     3,002  --        --       --  d0d957b, trial
+top-18   mqm_top    global rt.      --      --      --       167  --        --       --  d0d957b, trial
+top-19   mqm_top    placement       --      --      --        --  --        --       --  d0d957b, trial
+top-20   mqm_top    routed       +53.2     0.0   -14.7     2,071   0     8,134   55,724  d0d957b, trial
+top-21   mqm_top    routed       +69.0     0.0    -3.4     1,388   0     7,945   52,808  d0d957b, trial
+top-22   mqm_top    global rt.      --      --      --       528  --        --       --  d0d957b, trial
+top-23   mqm_top    routed       +68.1     0.0   -15.3       316   0     8,103   53,566  d0d957b, trial
+top-24   mqm_top    global rt.      --      --      --       171  --        --       --  d0d957b, trial
+top-25   mqm_top    global rt.      --      --      --       291  --        --       --  d0d957b, trial
+top-26   mqm_top    routed       +31.6     0.0    -3.4       147   0     8,345   58,008  d0d957b, trial
+top-27   mqm_top    global rt.      --      --      --        30  --        --       --  d0d957b, trial
+top-28   mqm_top    global rt.      --      --      --         7  --        --       --  d0d957b, trial
+top-29   mqm_top    routed       +41.9     0.0    +9.5         3   0     8,117   54,954  d0d957b, trial
+top-30   mqm_top    routed       +52.3     0.0    +9.6         3   0     8,025   54,720  d0d957b, trial
+top-31   mqm_top    routed       +38.2     0.0   +10.1        15   0     7,880   52,734  d0d957b, trial
+top-32   mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, trial
+top-33   mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, 82ee46d
 =======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -74,3 +99,14 @@ The records are these:
   whole sign-off of top-12.
 - ``checks-2-project.rst``: the project's own checks on the layouts of
   the sign-off runs of slice-10 and top-12.
+- ``slice-11-outline.rst``: the slice at its 48% outline, the node
+  bank moved off the midpoint of the M5 tracks, and its whole sign-off.
+- ``mutants-1-survivors.rst``: a test for each mutant survivor, and the
+  proof that mutant 98 is equivalent.
+- ``top-13-hold.rst``: runs top-13 to top-33, the hold-failing
+  endpoints by class, the 10 ps margin and the repair on the routed
+  layout.
+- ``top-15-congestion.rst``: runs top-14 to top-33, where the global
+  route overflowed and how it reached zero.
+- ``top-20-clock.rst``: runs top-20 to top-33, the clock tree's
+  latency and the margins that the ECOs start from.
