@@ -25,12 +25,15 @@ set worst [sta::worst_slack -min]
 puts [format "route_hold: worst hold slack %.1f ps on the extracted layout" $worst]
 
 if {$worst < $margin} {
-    # Cells and their places before the repair
+    # Cells and their places before the repair. Only the cells locked
+    # here are placed again afterwards, so blocks keep their status.
     set before {}
+    set locked {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
 
@@ -44,11 +47,11 @@ if {$worst < $margin} {
     # Nets of new cells and of cells that moved or were resized
     set nets {}
     set added 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
         set now [list [$inst getLocation] [[$inst getMaster] getName]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} {
             continue
