@@ -22,7 +22,7 @@ REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
 LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan place report views clean help handoff signoff \
+.PHONY: all synth floorplan place report views clean help handoff signoff signoff-eco eco-sources ci-eco \
         check-flow check-floorplan check-floorplan-cases equivalence \
         ci ci-function ci-unit ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
@@ -32,12 +32,14 @@ help:
 	@echo "make all                    every result of both levels, with the slice's views"
 	@echo "make handoff                hand-off views of both levels in build/handoff (not CI)"
 	@echo "make signoff                both levels to GDS, the sign-off run of each and the project checks (not CI)"
+	@echo "make signoff-eco            ECO A and ECO B on both levels' routed base, and their sign-off runs (not CI)"
 	@echo "make check-flow             constraint, placement and supply checks of a level"
 	@echo "make equivalence            last netlist of a level against its RTL"
 	@echo "make check-floorplan        floorplan and scan targets of the placed slice"
 	@echo "make check-floorplan-cases  shows that each bad input fails"
 	@echo "make ci                     every CI step below, then fails if any failed"
 	@echo "make ci-function            testbench, coverage and mutants under the sign-off command"
+	@echo "make ci-eco                 the eco revision's testbench under the sign-off command"
 	@echo "make ci-unit                unit testbenches of the top's skip path and of the slice"
 	@echo "make ci-flow                the slice from a clean folder through placement, then check-flow"
 	@echo "make ci-flow-cases          shows that each bad input fails check-flow"
@@ -379,6 +381,11 @@ ci-unit:
 # The testbench, its coverage and its mutants run under the sign-off
 # command at the top, where the slice is tested in place. The slice's
 # own configuration is held to its lock and design description.
+# The eco revision's testbench on its patched sources
+ci-eco: eco-sources
+	signoff run signoff/mqm_top_eco.toml -j $(CI_THREADS) --only lock,design,bench \
+	    --out build/signoff-eco-bench
+
 ci-function:
 	@signoff run signoff/mqm_slice.toml -j $(CI_THREADS) --only lock,design \
 	    --out build/signoff-function-slice; slice=$$?; \
@@ -389,7 +396,8 @@ ci-function:
 
 # Every step runs even after one has failed, so a CI log shows all
 # that failed.
-CI_STEPS := ci-function ci-unit ci-flow ci-flow-cases ci-floorplan check-floorplan-cases ci-equiv ci-early
+CI_STEPS := ci-function ci-eco ci-unit ci-flow ci-flow-cases ci-floorplan check-floorplan-cases eco-count-cases \
+            ci-equiv ci-early
 
 ci:
 	@passed=0; failed=""; \
@@ -434,6 +442,23 @@ signoff:
 	echo "sign-off: slice exit $$slice, top exit $$top, project checks exit $$project"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$project -eq 0 ]
 
+# The eco revision: its sources, ECO A and ECO B on both levels' routed
+# base with their counts, proofs and scan, then a whole sign-off run of
+# each level. The sources are rebuilt from the patches every time.
+SIGNOFF_ECO_SLICE := build/signoff-slice-eco
+SIGNOFF_ECO_TOP   := build/signoff-top-eco
+
+eco-sources:
+	rm -rf build/eco/src
+	bash eco/apply.sh build/eco/src
+
+signoff-eco: eco-sources
+	$(MAKE) --no-print-directory eco THREADS=$(SIGNOFF_THREADS)
+	@signoff run signoff/mqm_slice_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_SLICE); slice=$$?; \
+	signoff run signoff/mqm_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_TOP); top=$$?; \
+	echo "eco sign-off: slice exit $$slice, top exit $$top"; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
 # Hand-off views of both levels from their routed databases: GDS, LEF,
 # Liberty at three corners, netlist, SPEF and SDC, in build/handoff.
 handoff:
@@ -449,3 +474,5 @@ clean:
 # =====================================================================
 
 -include scripts/checks.mk
+
+-include scripts/eco.mk
