@@ -37,12 +37,25 @@ if {$worst < $margin} {
         }
     }
 
+    # Port nets keep their port buffers. Sign-off wants a buffer at every
+    # port that switches, and with the port nets free the repair put its
+    # hold buffers between two AXI inputs and their port buffers.
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend port_nets [get_nets [$net getName]]
+        }
+    }
+    set_dont_touch $port_nets
+
     if {[info exists ::env(CTS_HOLD_REPAIR_TCL)]} {
         source $::env(CTS_HOLD_REPAIR_TCL)
     }
     global_route -start_incremental
     repair_timing_helper -hold -hold_margin $margin
     detailed_placement
+    unset_dont_touch $port_nets
 
     # Nets of new cells and of cells that moved or were resized
     set nets {}
