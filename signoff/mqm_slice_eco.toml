@@ -22,7 +22,9 @@ gds   = "build/eco/mqm_slice/orfs/results/asap7/mqm_slice/eco_b/6_final.gds"
 [frozen]
 start  = "build/mqm_slice/orfs/results/asap7/mqm_slice/base/6_final.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO A and ECO B change the slice after netlist freeze"
+except = ["u_walker.candidate_skip*", "u_walker.grant_toggle*", "u_walker.skip_tag*",
+          "u_walker.skip_toggle*", "u_config.low_water*", "u_config.watermark*"]
+reason = "ECO A and ECO B change the slice after netlist freeze; their 22 new flops join existing leaves of the tree as new sinks"
 
 # At most 2% of the base's 21,871 instances, filler and decap aside, are
 # added or moved by the two changes together

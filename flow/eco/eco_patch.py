@@ -948,10 +948,12 @@ def main():
             side_ref = ["pin", side.rsplit(":", 1)[0], "QN"]
         else:
             side_ref = resolve(side)
-        output = f"{args.prefix}_mend_{number}"
+        # Nets take a suffix of their own, since a net and a cell of one
+        # name cannot both stand in the written netlist
+        output = f"{args.prefix}_mend_{number}_net"
         new_nets[f"mend_{number}"] = output
         if op.endswith("not"):
-            inverted = f"{args.prefix}_mend_{number}_n"
+            inverted = f"{args.prefix}_mend_{number}_n_net"
             new_nets[f"mend_{number}_n"] = inverted
             new_cells[f"{args.prefix}_mend_{number}_n"] = ("INVx1_ASAP7_75t_R", {"A": side_ref, "Y": ["net", inverted]})
             side_ref = ["net", inverted]
