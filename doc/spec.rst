@@ -605,15 +605,24 @@ LEF gives when about one cell in seven is a scan flop (``SDFHx1``,
 (3,216 + 5,056) / 0.48 = 17,234 um², and the first die was
 98.28 x 176.58 um.
 
-The outline was set again from the first full placement (slice-1),
-whose standard cells took 2,739 um² and filled only 46.5% of that core.
-The core is sized for 48% from the placed areas, (2,739 + 5,056) / 0.48
-= 16,240 um², at a height of 1.80 times the width. Rounded to the
-placement grid it is 94.50 x 171.72 um (1,750 sites by 636 rows), and
-with a core margin of 1.08 um the die is 96.66 x 173.88 um. The placed
-slice fills 48.2% of it (slice-3 to slice-5). The macro script takes
-every position from the core and the macro sizes, so the outline is
-set in one place.
+The outline was set again from the routed slice at RTL freeze
+(slice-10), whose standard cells and taps took 2,913 um². The core is
+sized for 48% from these areas, (2,913 + 5,056) / 0.48 = 16,602 um², at
+a height of 1.80 times the width. Rounded to the placement grid it is
+95.58 x 173.61 um (1,770 sites by 643 rows), and with a core margin of
+1.08 um the die is 97.74 x 175.77 um (17,180 um²). The routed slice
+fills 48.0% of the core by this count (slice-11). The macro script
+takes every position from the core and the macro sizes, so the outline
+is set in one place. It moves a macro whose pins face west by whole
+sites until its pin edge lies within a quarter pitch of an M5 track,
+because a node bank whose pin edge fell midway between two tracks left
+the router some 500 faults at its pins.
+
+The routed slice is shown below.
+
+.. image:: slice_layout.png
+   :height: 360
+   :alt: The routed slice, node banks in two rows of mirrored pairs
 
 5.2 Slice placement
 -------------------
@@ -644,15 +653,15 @@ The settings are a 12 um channel, a 48 um spine and a 6 um edge
 margin, each rounded to the grids as follows.
 
 - The core width is four slices and three channels,
-  4 x 96.66 + 3 x 12 = 422.64 um, plus one site for the slices' snap to
-  the pin tracks, rounded up to the site grid: 422.71 um.
+  4 x 97.74 + 3 x 12 = 426.96 um, plus one site for the slices' snap to
+  the pin tracks, rounded up to the site grid: 427.032 um.
 - The spine is 48 um rounded up to whole rows of 0.27 um, 48.06 um.
-  The core height is 2 x 173.88 + 48.06 = 395.82 um.
+  The core height is 2 x 175.77 + 48.06 = 399.60 um.
 - The margins are 6.048 um at the sides and 6.21 um at the top and
-  bottom, which gives a die of 434.81 x 408.24 um.
+  bottom, which gives a die of 439.128 x 412.02 um.
 - The columns step by the slice width plus the channel, rounded down
   to the M5 pitch of 0.048 um, so every slice pin stays on the top's
-  tracks. The step is 108.624 um and each channel is 11.964 um.
+  tracks. The step is 109.728 um and each channel is 11.988 um.
 
 The slice origins are given in the next table, with *k* the column, 0
 to 3 from west to east.
@@ -660,11 +669,11 @@ to 3 from west to east.
 =====================  =====  ===========  ============================
 Instances              Row    Orientation  Lower-left corner x, y (um)
 =====================  =====  ===========  ============================
-``u_slice0`` to ``3``  upper  R0           6.048 + 108.624 k, 228.15
-``u_slice4`` to ``7``  lower  MX           6.048 + 108.624 k, 6.21
+``u_slice0`` to ``3``  upper  R0           6.048 + 109.728 k, 230.04
+``u_slice4`` to ``7``  lower  MX           6.048 + 109.728 k, 6.21
 =====================  =====  ===========  ============================
 
-The spine runs from y = 180.09 to 228.15 um. Its width is set by its
+The spine runs from y = 181.98 to 230.04 um. Its width is set by its
 wires, not its cells. The slices block M1 to M6, so every east-west bus
 runs inside the spine on M2, M4 and M6. Near the east end, the
 responses of the six slices in the western columns (67 bits each), the
@@ -672,18 +681,23 @@ four admission lanes (65 bits each), the broadcast (62 bits), the four
 dequeue lanes (13 bits each), the enqueue events and the configuration
 bus run side by side, about 900 wires. In 48 um, M4 and M6 give 1,000
 and 750 tracks, so these buses were planned to take a little over half
-of them. The top's cells (7,077 um² in top-2) fill about 35% of the
-spine's 20,300 um².
+of them. The spine holds 20,500 um², and the top's cells (8,034 um²
+in top-33) fill about 40% of it, so the spine is sized by its wires:
+sized by its cells at the slice's 48%, it would be some 40 um tall and
+its buses would not fit.
 
 Admission enters at the spine's west end and egress at its east end.
 The dispatch and request FIFOs, the response boundary registers, the
 fan-out table and the configuration logic are placed in the spine. The
-north and south ports reach the spine on M7 over the slices. In top-2,
-98% of the placed cells lie between x = 44 and 381 um and the channels
-stay empty. The trial global route of top-2 left 567 gcell edges over
-capacity on M2, M4 and M6, the fullest area at 103% of its capacity in
-the middle of the spine, so the spine's width stays open until the top
-is routed.
+north and south ports reach the spine on M7 over the slices, and the
+channels stay empty. The dispatch's unicast FIFOs and the fan-out
+table each pack several thousand cells into about 40 um of the spine.
+The placer swells the cells there until the wires' demand is 60% of
+the tracks around them, and global routing keeps a tenth of M4 and M6
+and a fifth of M2 in reserve. The final global route then has no
+overflow in top-33, and 2 overflowing edges in top-35, whose five
+restored port buffers changed a few routes. A taller spine of 54 um
+routed worse, since the buses grew longer (run record top-15).
 
 5.4 Slice boundary budget
 -------------------------
@@ -721,8 +735,13 @@ slice's pin, and the slice's constraints give the pin an input delay of
 
 The slice grid has M1 and M2 rails with M5 and M6 straps, and macro
 grids that join the macros' M4 pins. Its supply pins are on M6. The
-top adds M7 straps over the whole die, joined to the slices' M6 pins,
-and its power pins are the M7 straps.
+top adds M7 straps over the whole die at a 5.4 um pitch, joined to the
+slices' M6 pins, and its power pins are the M7 straps. In the spine
+the rails reach M5 straps at a 2.16 um pitch through via stacks, which
+also take M3 and M4 tracks at every rail. At 1.08 um the drop was
+0.855% (top-12) and at 2.16 um 0.83% (top-15), because the slices'
+current through the M7 straps sets it, so the wider pitch was taken
+for the horizontal tracks it frees.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. Each level gets 1.5%, which is 9.45 mV of the
@@ -755,6 +774,14 @@ sink that carries the slice's insertion delay, so the top's leaves also
 land near 560 ps. Without this, the top's registers would be clocked
 about 290 ps before the slices' and every slice input would miss hold.
 
+The top's tree is built of BUFx12, BUFx16f and BUFx24 cells and routes
+on M5 to M7, clear of the spine's crowded M4. Routed on M4 to M7 with
+BUFx12 alone it reached the latest register at 616 ps (top-14), and
+now at 533 ps, with the top's registers at 501 ps and the slices' at
+465 ps on average (top-33, flat with the late derate). The 62 ps left
+under the limit are the room for the flops that the ECOs add. top-35
+keeps top-33's tree cell for cell.
+
 The AXI endpoint's registers sit behind the divider's gate and are
 balanced to the core registers like the rest, with the gate taking the
 place of a buffer stage. The 714 ps limit through the divider is a
@@ -763,6 +790,27 @@ ceiling with about 120 ps of room, not a target.
 Skew across both levels is held to 100 ps. The sign-off command counts
 skew at the top only among the top's registers, so the project's skew
 and insertion script measures it flat across both levels.
+
+Hold is repaired to a margin of 10 ps at both levels. Only the fast
+corner binds, since the slow corner keeps 20 ps and more on every
+class of path. The margin is taken from what the layout loses after
+the repair, measured on the runs of the run records top-13 and top-20:
+
+- between the repair on global routes and the extracted layout, the
+  AXI inputs lost 4 ps (top-15) and scan links between two gated
+  groups up to 14 ps, where the router lengthened one group's subtree
+  (top-21),
+- flat timing across both levels reads hold a few ps under the block's
+  own, since the slice's registers are then clocked by the top's tree
+  (13.5 ps under on the worst path in checks-2, which the repair below
+  covers),
+- sign-off's fast corner takes minimum RC, and the slice lost 1.7 ps
+  to it (slice-11).
+
+At the top the larger losses are taken by a second repair on the
+extracted routed layout, which brings every endpoint back to 10 ps and
+routes again only the nets that it changed. The repair before routing
+therefore stops at the margin.
 
 8. Clock gating and idle power
 ==============================

@@ -16,57 +16,63 @@ at 0. The top's figures rest on the slice's views of the run named in
 its record, slice-11's from top-14 on. Trial runs of top-13 to top-32
 ran from changed copies of the committed flow, which their records
 describe. top-32 ran top-33's settings on four threads in place of six
-and gave the same layout figures.
+and gave the same layout figures. slice-12 is the slice of
+``make signoff`` from a clean checkout of 5d9b1f1, whose DEF and views
+are byte for byte those of slice-11.
 
-=======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
-Run      Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
-=======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
-slice-1  mqm_slice  placement    +80.3     0.0    +2.8         1  --     2,739   19,883  d54d5b4, 02c1ccc
-slice-2  mqm_slice  placement    +82.6     0.0    +1.8         5  --     2,740   19,829  d54d5b4, c13806e
-slice-3  mqm_slice  placement    +51.1     0.0    -1.8         0  --     2,766   19,820  c9cb180, 4d53848
-slice-4  mqm_slice  placement    +53.9     0.0    +1.1         3  --     2,768   20,073  396bb6a, ddb05f1
-top-1    mqm_top    synthesis   -283.0      --      --        --  --        --   37,335  6e8defc, 02c1ccc
-slice-5  mqm_slice  placement    +33.2     0.0    +2.1         2  --     2,773   20,035  1540a5d, 0571c48
-top-2    mqm_top    placement    -18.0   -41.7   +12.0       567  --     7,077   44,937  069fda3, 0571c48
-ci-1     mqm_slice  global pl.      --      --      --        --  --        --       --  1540a5d, 0571c48
-slice-6  mqm_slice  routed       +22.8     0.0    +7.5         5   4     3,047   22,539  069fda3, f8aa88e
-slice-7  mqm_slice  routed       +19.6     0.0   +10.7         3   1     2,965   21,926  069fda3, 4b80d3c
-slice-8  mqm_slice  routed       +31.8     0.0    +9.5         2   0     2,968   21,440  069fda3, 66cee36
-top-3    mqm_top    routed       -87.4  -476.1   -16.3       542   0     8,273   59,169  069fda3, f6a23fe
-top-4    mqm_top    routed       +42.3     0.0   +13.0       787   0     8,651   63,000  069fda3, b651720
-top-5    mqm_top    routed       +46.1     0.0    +5.9       650   0     8,535   62,132  069fda3, 66cee36
-slice-9  mqm_slice  routed       +35.9     0.0    +6.9         9   3     2,994   22,179  d0d957b, 76f9f22
-slice-10 mqm_slice  routed       +36.2     0.0    +6.6         9   0     2,994   22,179  d0d957b, a1578a9
-top-6    mqm_top    routed       +41.2     0.0    +4.6     1,835   0     8,746   63,030  d0d957b, c1fee8f
-top-7    mqm_top    routed       +60.6     0.0    +7.3     2,840   0     8,835   63,593  d0d957b, be57a92
-top-8    mqm_top    routed       +73.1     0.0   +12.3     2,793   0     8,760   64,011  d0d957b, f9214f7
-top-9    mqm_top    routed       +65.1     0.0    +2.8     2,545   0     8,809   64,376  d0d957b, trial
-top-10   mqm_top    routed       +45.0     0.0    +4.8     2,785   0     8,763   64,000  d0d957b, 1716af3
-top-11   mqm_top    routed       +35.3     0.0   +12.3     3,554   0     8,794   63,723  d0d957b, a6fe94f
-top-12   mqm_top    routed       +24.2     0.0   +13.2     4,173   0     8,740   63,295  d0d957b, 35495d7
-slice-11 mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990   21,860  d0d957b, a5c8228
-top-13   mqm_top    clock tree      --      --      --        --  --        --       --  d0d957b, trial
-top-14   mqm_top    routed       +14.5     0.0    -6.1     1,970   0     8,024   55,000  d0d957b, trial
-top-15   mqm_top    routed       +69.8     0.0    +2.1     1,677   0     8,177   55,367  d0d957b, trial
-top-16   mqm_top    global rt.      --      --      --     4,228  --        --       --  d0d957b, trial
-top-17   mqm_top    global rt.      --      --      --     3,002  --        --       --  d0d957b, trial
-top-18   mqm_top    global rt.      --      --      --       167  --        --       --  d0d957b, trial
-top-19   mqm_top    placement       --      --      --        --  --        --       --  d0d957b, trial
-top-20   mqm_top    routed       +53.2     0.0   -14.7     2,071   0     8,134   55,724  d0d957b, trial
-top-21   mqm_top    routed       +69.0     0.0    -3.4     1,388   0     7,945   52,808  d0d957b, trial
-top-22   mqm_top    global rt.      --      --      --       528  --        --       --  d0d957b, trial
-top-23   mqm_top    routed       +68.1     0.0   -15.3       316   0     8,103   53,566  d0d957b, trial
-top-24   mqm_top    global rt.      --      --      --       171  --        --       --  d0d957b, trial
-top-25   mqm_top    global rt.      --      --      --       291  --        --       --  d0d957b, trial
-top-26   mqm_top    routed       +31.6     0.0    -3.4       147   0     8,345   58,008  d0d957b, trial
-top-27   mqm_top    global rt.      --      --      --        30  --        --       --  d0d957b, trial
-top-28   mqm_top    global rt.      --      --      --         7  --        --       --  d0d957b, trial
-top-29   mqm_top    routed       +41.9     0.0    +9.5         3   0     8,117   54,954  d0d957b, trial
-top-30   mqm_top    routed       +52.3     0.0    +9.6         3   0     8,025   54,720  d0d957b, trial
-top-31   mqm_top    routed       +38.2     0.0   +10.1        15   0     7,880   52,734  d0d957b, trial
-top-32   mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, trial
-top-33   mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, 82ee46d
-=======  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
+========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
+Run       Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
+========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
+slice-1   mqm_slice  placement    +80.3     0.0    +2.8         1  --     2,739   19,883  d54d5b4, 02c1ccc
+slice-2   mqm_slice  placement    +82.6     0.0    +1.8         5  --     2,740   19,829  d54d5b4, c13806e
+slice-3   mqm_slice  placement    +51.1     0.0    -1.8         0  --     2,766   19,820  c9cb180, 4d53848
+slice-4   mqm_slice  placement    +53.9     0.0    +1.1         3  --     2,768   20,073  396bb6a, ddb05f1
+top-1     mqm_top    synthesis   -283.0      --      --        --  --        --   37,335  6e8defc, 02c1ccc
+slice-5   mqm_slice  placement    +33.2     0.0    +2.1         2  --     2,773   20,035  1540a5d, 0571c48
+top-2     mqm_top    placement    -18.0   -41.7   +12.0       567  --     7,077   44,937  069fda3, 0571c48
+ci-1      mqm_slice  global pl.      --      --      --        --  --        --       --  1540a5d, 0571c48
+slice-6   mqm_slice  routed       +22.8     0.0    +7.5         5   4     3,047   22,539  069fda3, f8aa88e
+slice-7   mqm_slice  routed       +19.6     0.0   +10.7         3   1     2,965   21,926  069fda3, 4b80d3c
+slice-8   mqm_slice  routed       +31.8     0.0    +9.5         2   0     2,968   21,440  069fda3, 66cee36
+top-3     mqm_top    routed       -87.4  -476.1   -16.3       542   0     8,273   59,169  069fda3, f6a23fe
+top-4     mqm_top    routed       +42.3     0.0   +13.0       787   0     8,651   63,000  069fda3, b651720
+top-5     mqm_top    routed       +46.1     0.0    +5.9       650   0     8,535   62,132  069fda3, 66cee36
+slice-9   mqm_slice  routed       +35.9     0.0    +6.9         9   3     2,994   22,179  d0d957b, 76f9f22
+slice-10  mqm_slice  routed       +36.2     0.0    +6.6         9   0     2,994   22,179  d0d957b, a1578a9
+top-6     mqm_top    routed       +41.2     0.0    +4.6     1,835   0     8,746   63,030  d0d957b, c1fee8f
+top-7     mqm_top    routed       +60.6     0.0    +7.3     2,840   0     8,835   63,593  d0d957b, be57a92
+top-8     mqm_top    routed       +73.1     0.0   +12.3     2,793   0     8,760   64,011  d0d957b, f9214f7
+top-9     mqm_top    routed       +65.1     0.0    +2.8     2,545   0     8,809   64,376  d0d957b, trial
+top-10    mqm_top    routed       +45.0     0.0    +4.8     2,785   0     8,763   64,000  d0d957b, 1716af3
+top-11    mqm_top    routed       +35.3     0.0   +12.3     3,554   0     8,794   63,723  d0d957b, a6fe94f
+top-12    mqm_top    routed       +24.2     0.0   +13.2     4,173   0     8,740   63,295  d0d957b, 35495d7
+slice-11  mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990   21,860  d0d957b, a5c8228
+top-13    mqm_top    clock tree      --      --      --        --  --        --       --  d0d957b, trial
+top-14    mqm_top    routed       +14.5     0.0    -6.1     1,970   0     8,024   55,000  d0d957b, trial
+top-15    mqm_top    routed       +69.8     0.0    +2.1     1,677   0     8,177   55,367  d0d957b, trial
+top-16    mqm_top    global rt.      --      --      --     4,228  --        --       --  d0d957b, trial
+top-17    mqm_top    global rt.      --      --      --     3,002  --        --       --  d0d957b, trial
+top-18    mqm_top    global rt.      --      --      --       167  --        --       --  d0d957b, trial
+top-19    mqm_top    placement       --      --      --        --  --        --       --  d0d957b, trial
+top-20    mqm_top    routed       +53.2     0.0   -14.7     2,071   0     8,134   55,724  d0d957b, trial
+top-21    mqm_top    routed       +69.0     0.0    -3.4     1,388   0     7,945   52,808  d0d957b, trial
+top-22    mqm_top    global rt.      --      --      --       528  --        --       --  d0d957b, trial
+top-23    mqm_top    routed       +68.1     0.0   -15.3       316   0     8,103   53,566  d0d957b, trial
+top-24    mqm_top    global rt.      --      --      --       171  --        --       --  d0d957b, trial
+top-25    mqm_top    global rt.      --      --      --       291  --        --       --  d0d957b, trial
+top-26    mqm_top    routed       +31.6     0.0    -3.4       147   0     8,345   58,008  d0d957b, trial
+top-27    mqm_top    global rt.      --      --      --        30  --        --       --  d0d957b, trial
+top-28    mqm_top    global rt.      --      --      --         7  --        --       --  d0d957b, trial
+top-29    mqm_top    routed       +41.9     0.0    +9.5         3   0     8,117   54,954  d0d957b, trial
+top-30    mqm_top    routed       +52.3     0.0    +9.6         3   0     8,025   54,720  d0d957b, trial
+top-31    mqm_top    routed       +38.2     0.0   +10.1        15   0     7,880   52,734  d0d957b, trial
+top-32    mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, trial
+top-33    mqm_top    routed       +56.3     0.0   +10.0         0   0     8,034   54,617  d0d957b, 82ee46d
+slice-12  mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990   21,860  d0d957b, 5d9b1f1
+top-34    mqm_top    routed       +42.3     0.0   +10.0         1   0     8,028   54,073  d0d957b, trial
+top-35    mqm_top    routed       +52.0     0.0   +10.0         2   0     8,010   54,472  d0d957b, f742d36
+top-36    mqm_top    routed       +48.0     0.0   +10.1         1   0     8,106   54,905  d0d957b, trial
+========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
 
@@ -103,10 +109,13 @@ The records are these:
   bank moved off the midpoint of the M5 tracks, and its whole sign-off.
 - ``mutants-1-survivors.rst``: a test for each mutant survivor, and the
   proof that mutant 98 is equivalent.
-- ``top-13-hold.rst``: runs top-13 to top-33, the hold-failing
+- ``top-13-hold.rst``: runs top-13 to top-35, the hold-failing
   endpoints by class, the 10 ps margin and the repair on the routed
   layout.
-- ``top-15-congestion.rst``: runs top-14 to top-33, where the global
-  route overflowed and how it reached zero.
-- ``top-20-clock.rst``: runs top-20 to top-33, the clock tree's
-  latency and the margins that the ECOs start from.
+- ``top-15-congestion.rst``: runs top-14 to top-35, where the global
+  route overflowed and how far it came down.
+- ``top-20-clock.rst``: runs top-20 to top-36, the clock tree's
+  latency, the port buffers, the two items that top-35's sign-off
+  failed and the margins that the ECOs start from.
+- ``eco-1.rst``: ECO A and ECO B as stages on the routed base of both
+  levels, their counts, proofs and timing.

@@ -1,5 +1,5 @@
 =====================================================================
-top-20 to top-33: clock tree margins for the ECOs
+top-20 to top-36: clock tree margins for the ECOs
 =====================================================================
 
 1. Cause
@@ -39,7 +39,13 @@ top-29    gates left where placed               289 to 577 ps    637.8 ps   108.
 top-30    and the tree on M5 to M7              200 to 485 ps    537.4 ps   86.1
 top-31    top-30 without swelling cells         234 to 510 ps    526.6 ps   72.2
 top-33    top-30 with a fifth of M2 in          200 to 485 ps    533.0 ps   83.8
-          reserve, final settings
+          reserve
+top-35    and the port buffers after the tree   200 to 485 ps    see below
+========  ====================================  ===============  =========  ======
+
+The port buffers of top-35 were put back after the tree (section 3),
+so its tree is top-33's cell for cell. Its flat figures are those of
+the project's checks in the README.
 ========  ====================================  ===============  =========  ======
 
 - Larger buffers (top-20) drive the trunk's long wires in fewer
@@ -57,7 +63,39 @@ top-33    top-30 with a fifth of M2 in          200 to 485 ps    533.0 ps   83.8
   90 ps. The trunk is also clear of M4, where the spine's buses
   crowd.
 
-3. Margins entering the ECOs
+3. Port buffers
+===============
+
+Sign-off's electrical check of a clean ``make signoff`` at 5d9b1f1
+found five AXI inputs (``axi_awaddr[5]``, ``[6]``, ``[8]``, ``[11]``
+and ``axi_araddr[7]``) whose pins met logic with no port buffer, and
+two port buffers whose input slew was 0.36 ns against 0.32 ns. The
+placer's timing passes had taken the buffers off in global placement.
+Putting them back before repair (top-34) changed the placement and the
+tree, which came out 40 ps later. They are now put back after the tree
+is built, beside their pins, and the repair after the tree takes their
+wires. The run also found the slices released from their locked
+status by the repair on the routed layout, which the placement check
+failed; that step now restores only what it locked.
+
+The whole sign-off run of top-35 then failed two items. One input,
+``adm_valid[1]``, missed hold by 0.3 ps at the fast corner: the flow's
+final report had it at +10 ps, and paths from the ports lose more than
+those inside between the flow's extraction and sign-off's. One AXI
+input's buffer, ``input401``, read 0.352 ns of slew against 0.32 ns:
+the north ports reach their buffers in the spine over some 185 um of
+M7 above the slices, since no row lies nearer to them.
+
+A trial (top-36) lowered the data inputs' minimum delay by 15 ps in
+the flow's constraints once the tree is built, and routed the north
+port nets at three times the M7 spacing. Sign-off's slack check then
+passed (36 of 36 items), but the wider spacing made the north wires
+longer and 13 buffer inputs broke the slew limit, the worst at
+0.434 ns. The trial is not in the committed flow. The input margin is
+the fix for the hold miss, and the slew needs the north ports' buffers
+nearer their pins, for example in rows along the die's north edge.
+
+4. Margins entering the ECOs
 ============================
 
 top-33's settings are those of the final sign-off run, whose figures
