@@ -1,0 +1,336 @@
+====================================================================
+meiningen-QM chip integration
+====================================================================
+
+``mqm_top`` is the queue manager of one pipe, delivered as a hardened
+block. The chip has four pipes, so it places four copies and ties each
+copy's ``pipe_id`` to its pipe number. The block is 439.128 x 412.02 um
+and holds eight ``mqm_slice`` instances in two rows around a logic
+spine. It routes on M1 to M7 and leaves the layers above to the chip.
+Every output is driven from a register, and the behaviour at the ports
+is given in the interface specification.
+
+Layout figures are those of top-35, the block's final layout, on the
+slice of slice-12. The top's last whole sign-off run that passed is
+top-12, on the earlier slice outline of slice-10, and figures taken
+from it say so. top-35's own sign-off run fails two items, which the
+README lists.
+
+1. Instantiation
+================
+
+The chip places the block from the views of section 8 and connects its
+ports as given in the next table.
+
+================================  ============================  ===============================
+Ports                             Connected to                  Rule
+================================  ============================  ===============================
+``clk``                           chip core clock               runs during both resets
+``rst_n``, ``axi_rst_n``          chip reset control            section 4
+``pipe_id``                       constant 0 to 3               stable while ``rst_n`` is high
+``adm_*``                         buffer admission              no unicast to slice *s* after
+                                                                a cycle with
+                                                                ``adm_node_low[s]`` high
+``eg_deq_*``, ``eg_rsp_*``,       egress scheduler              every response taken, since
+``eg_enq_*``                                                    there is no response ready
+``rel_valid``, ``rel_tag``        shared-buffer release         one release a cycle, no ready
+``axi_*`` but ``axi_rst_n``       configuration interconnect,   changed and sampled on
+                                  256 KB for each copy          ``axi_clk`` edges only
+``test_mode``, ``scan_*``         chip test controller          section 5
+================================  ============================  ===============================
+
+2. Pins
+=======
+
+2.1 Signal pins
+---------------
+
+Admission, the clock and the resets enter on the west edge and egress
+leaves on the east edge, both within the height of the spine. The AXI
+and test ports are on the north edge over the two middle columns of
+slices, and the release port is on the south edge under the middle
+channel. The pin counts in the next table are read from the routed
+layout of top-35. The pin placer spreads each west and east bus over
+M4 and M6, and the abstract gives the layer of every pin.
+
+=====  =====  ====  =========================================  ======================  ==========
+Side   Layer  Pins  Ports                                      Span (um)               Shape (nm)
+=====  =====  ====  =========================================  ======================  ==========
+west   M4     162   ``adm_*``, ``pipe_id``, ``rst_n``          y = 182.028 to 230.028  84 x 24
+west   M6     115   ``adm_*``, ``axi_rst_n``, ``clk``          y = 182.032 to 230.032  69 x 32
+east   M4     226   ``eg_*``                                   y = 184.236 to 228.012  84 x 24
+east   M6     166   ``eg_*``                                   y = 184.208 to 227.984  69 x 32
+north  M7     193   ``axi_*``, ``test_mode``, ``scan_*``       x = 122.512 to 317.200  32 x 69
+south  M7     9     ``rel_valid``, ``rel_tag``                 x = 223.504 to 225.296  32 x 69
+=====  =====  ====  =========================================  ======================  ==========
+
+The 871 signal pins match the port widths of the interface
+specification, section 2.1. The ``clk`` pin is on M6 at y = 206.992 um,
+within 1 um of the middle of the spine, where the clock tree starts.
+
+2.2 Supply pins
+---------------
+
+The supply pins are the block's M7 straps, which run the full height
+of the die. The chip's grid can join them anywhere along their length
+from the layer above. Their geometry is given in the next table.
+
+=====  =====  ======  =========  ======  ================================
+Net    Layer  Straps  Width      Pitch   Strap centers, k = 0 to 78
+=====  =====  ======  =========  ======  ================================
+VSS    M7     79      0.544 um   5.4 um  x = 8.748 + 5.4 k um
+VDD    M7     79      0.544 um   5.4 um  x = 9.772 + 5.4 k um
+=====  =====  ======  =========  ======  ================================
+
+3. Clocks
+=========
+
+3.1 Clock sources
+-----------------
+
+The chip supplies ``clk`` only, and the block derives the clocks in
+the next table from it.
+
+=============  ===================  =========  ==================================
+Clock          Source               Period     Mode
+=============  ===================  =========  ==================================
+``core_clk``   port ``clk``         1,176 ps   ``func``
+``axi_clk``    divider in the top   2,352 ps   ``func``, rising edges shared with
+                                               ``core_clk``
+``scan_clk``   port ``clk``         10 ns      ``shift``
+=============  ===================  =========  ==================================
+
+3.2 AXI phase
+-------------
+
+The AXI4-Lite master runs on ``core_clk`` and must change its outputs
+and sample the block's outputs only at ``axi_clk`` edges. It finds them
+from ``axi_phase``, which toggles on every ``axi_clk`` rising edge and
+is low while ``axi_rst_n`` is applied. The master keeps a ``core_clk``
+register of ``axi_phase``. While ``axi_phase`` equals that register,
+the coming ``core_clk`` edge is an ``axi_clk`` edge. During the AXI
+reset every edge is an ``axi_clk`` edge, and the rule gives the same
+result. ``axi_phase`` is timed both as an AXI output and as a
+``core_clk`` output of 590 ps (section 7), so the comparison fits in
+one ``core_clk`` cycle.
+
+3.3 Insertion delay
+-------------------
+
+The port budgets of section 7 count from the mean clock arrival at
+the registers inside the block. The timing views carry the tree
+latency, so a chip tree that treats ``clk`` as a sink with that latency
+balances the neighbours to those registers, as the top does with its
+slices. The delays from ``clk`` in the next table are measured flat
+across both levels at the slow corner with the 5% late derate.
+
+=========================================  ============================  ========
+Figure                                     Measured (run)                Limit
+=========================================  ============================  ========
+latest register, ``core_clk``              533.0 ps (top-33),            595 ps
+                                           589.0 ps (checks-2, top-12)
+mean of the top's registers                501 ps (top-33)
+mean of the slices' registers              465 ps (top-33)
+latest register, ``axi_clk``               571.0 ps (checks-2, top-12)   714 ps
+skew across both levels, ``core_clk``      83.8 ps (top-33),             100 ps
+                                           82.5 ps (checks-2, top-12)
+skew of the port registers at sign-off     20.2 ps (top-12)
+=========================================  ============================  ========
+
+4. Resets
+=========
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low at the
+pins. Each passes a two-stage synchronizer on ``clk``, and every
+register has a synchronous reset, so ``clk`` must run while either
+reset is applied. Registers start from any value at power-up. The
+start-up order that the self-checking testbench uses is given in the
+next table.
+
+====  ==========================================  =====================================
+Step  Action                                      Result
+====  ==========================================  =====================================
+1     ``clk`` running, both resets low for        outputs defined, at most eight cycles
+      eight cycles                                after ``rst_n`` falls
+2     ``axi_rst_n`` released                      ``axi_clk`` divides, ``axi_phase``
+                                                  toggles
+3     ``rst_n`` released six cycles later         each slice clears its 256 head words
+4     wait for the readies                        ``adm_ready``, ``eg_deq_ready`` and the
+                                                  AXI readies rise 256 cycles after the
+                                                  synchronized reset ends, and
+                                                  ``STATUS`` bit 0 reads 1
+====  ==========================================  =====================================
+
+Either reset can also be applied alone in traffic. A core reset leaves
+the AXI endpoint and the divider running. It loses the queues, the
+fan-out counts, the group heads and the free list, and keeps the
+replica records. An AXI access accepted before it completes with
+SLVERR. An AXI reset leaves the core running. While it is applied,
+``axi_clk`` passes every ``core_clk`` pulse and every AXI ready and
+valid output is low. ``pipe_id`` may change only while ``rst_n`` is
+low. The route from each reset pin to its first synchronizer stage is
+held within 1,176 ps with no hold check, so the resets may change at
+any time relative to ``clk``.
+
+5. Test modes
+=============
+
+The two test inputs set the modes in the next table. Both are
+constant in each mode, and no sign-off mode times a change of them.
+
+=========  =============  ===========  ==============================================
+Mode       ``test_mode``  ``scan_en``  Clock
+=========  =============  ===========  ==============================================
+``func``   0              0            ``core_clk`` at 850 MHz, ``axi_clk`` divided
+``shift``  1              1            ``scan_clk`` at 100 MHz, every gate and the
+                                       divider open
+=========  =============  ===========  ==============================================
+
+The block has 36 scan chains, each with its own ``scan_in`` and
+``scan_out`` bit. Chains 0 to 31 are slice *s*'s chains 0 to 3 at
+4\ *s* to 4\ *s*\ +3, and chains 32 to 35 are the top's. The scan flop
+of the kit has only an inverted output, so data inverts along a chain.
+Lockup latches join ``core_clk`` and ``axi_clk`` within the top's
+chains. The layout flow also times ``scan_en`` as a ``core_clk`` input
+with 470 ps outside the block.
+
+6. Supplies and IR drop
+=======================
+
+The block has one supply pair, ``VDD`` and ``VSS``. The slow corner
+runs at 0.63 V. The static drop limit of 3% per rail covers the block's
+own grid from its M7 pins down to the cells, with the M7 straps held at
+the supply. The slice's drop adds to the top's, so each level has half
+of the limit, and a chip-level analysis must keep each level within
+its 1.5%. The chip's own drop up to the M7 straps is not part of these
+3% and is budgeted by the chip. The shares and the measured drop are
+given in the next table.
+
+==============  =====  ==========================  ================================
+Level           Share  At 0.63 V                   Measured (run)
+==============  =====  ==========================  ================================
+``mqm_slice``   1.5%   9.45 mV                     0.634% on both rails (slice-10)
+``mqm_top``     1.5%   9.45 mV                     0.855% VDD, 0.848% VSS (top-12),
+                                                   0.83% (top-15)
+Both levels     3%     18.9 mV                     1.49% on VDD, the sum of
+                                                   top-12 and slice-10
+==============  =====  ==========================  ================================
+
+The top's drop is set by the slices' current on the M7 straps, which
+the 5.4 um pitch brought from 1.59% to 0.85% (run record top-6,
+section 4). The workload power at sign-off was 574.5 mW, of which
+557.9 mW is in the eight slices (top-12). Each memory is counted at
+2 mW above its Liberty power, and these figures are estimates because
+the memories have a typical view only.
+
+7. Timing budgets
+=================
+
+The budgets in the next table are the share of the cycle that the chip
+takes outside the block, as input and output delays counted from the
+mean clock arrival at the block's registers. Every minimum delay is 0,
+so the chip's paths into and out of the block must meet hold at zero
+delay against that arrival.
+
+=======================================================  =====  ============  ======  ======
+Ports                                                    Side   Clock         In ps   Out ps
+=======================================================  =====  ============  ======  ======
+``adm_valid``, ``adm_desc``, ``pipe_id``                 west   ``core_clk``  530
+``adm_ready``, ``adm_node_low``                          west   ``core_clk``          530
+``eg_deq_valid``, ``eg_deq_queue``, ``eg_deq_tag``       east   ``core_clk``  590
+``eg_deq_ready``, ``eg_rsp_*``, ``eg_enq_*``             east   ``core_clk``          590
+``rel_valid``, ``rel_tag``                               south  ``core_clk``          470
+``scan_in``, ``scan_out`` in ``func``                    north  ``core_clk``  470     470
+AXI inputs                                               north  ``axi_clk``   1,180
+AXI outputs and ``axi_phase``                            north  ``axi_clk``           1,180
+``axi_phase``, second budget                             north  ``core_clk``          590
+scan and functional ports in ``shift``                   all    ``scan_clk``  5,000   5,000
+=======================================================  =====  ============  ======  ======
+
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input
+and 10 fF on every output, so a chip that drives an input more weakly
+or loads an output more heavily must buffer next to the pin. Every
+clock carries 35 ps of setup and 8 ps of hold uncertainty, with derates
+of 0.95 early and 1.05 late, and 10% on the memories.
+
+At sign-off the top met setup with +39.1 ps at the slow corner and
+hold with +22.4 ps at the fast corner in the ``func`` mode, and +14.9
+ps in the ``shift`` mode (top-12). The flow's own timing of top-33 read
++56.3 ps setup and +10.0 ps hold.
+
+8. Hand-off views
+=================
+
+``make handoff`` builds both levels to GDS and collects their views in
+``build/handoff/mqm_top`` and ``build/handoff/mqm_slice``, with a
+``SHA256SUMS`` list to compare a copy with its build. The files of
+each level are given in the next table, with ``L`` the level's name.
+
+=====================  ================================================
+File                   Content
+=====================  ================================================
+``L.gds``              layout, the top's with the slices' merged in
+``L.lef``              abstract, pins and obstructions
+``L_slow.lib``         timing view, slow corner
+``L_typical.lib``      timing view, typical corner
+``L_fast.lib``         timing view, fast corner
+``L.v``                routed netlist, the top's with ``mqm_slice`` as a
+                       cell
+``L.spef``             extracted parasitics of the routed layout
+``L.func.sdc``         constraints of the ``func`` mode
+``L.shift.sdc``        constraints of the ``shift`` mode
+``L.routed.sdc``       constraints that the router closed with
+=====================  ================================================
+
+Each timing view is written from the routed layout and its
+parasitics, with the tree latency, under the router's constraints less
+their driving cells. The kit has one set of wire parasitics, so one
+SPEF serves the three corners in the next table.
+
+=========  =======  =======  ===========
+Corner     Process  Supply   Temperature
+=========  =======  =======  ===========
+slow       SS       0.63 V   100 C
+typical    TT       0.70 V   25 C
+fast       FF       0.77 V   0 C
+=========  =======  =======  ===========
+
+The 88 memories of the slices are the kit's ``fakeram_256x128``,
+``fakeram_256x64`` and ``fakeregfile_128x64``, which have no layout.
+Their cells in the GDS are empty, and chip-level DRC, LVS and fill must
+treat them as black boxes. The constraints take the port budgets
+from the sign-off command's helper ``at_mean_arrival``. A chip flow
+without it must replace each call by the clock option and account for
+the mean clock arrival itself.
+
+9. Revisions
+============
+
+Two revisions of the block ship. Revision ``base`` is the RTL frozen at
+``d0d957b``. Revision ``eco`` adds source-port pruning (ECO A) and the
+free-node watermark (ECO B), both inside the slice, as changes to the
+routed base (specification, section 10). The differences seen by the
+chip are given in the next table.
+
+=========================================  ==================================  ===========================================
+Item                                       ``base``                            ``eco``
+=========================================  ==================================  ===========================================
+Top RTL, ports and pins                    sections 1 and 2                    the same
+Floorplan, supply straps, clock tree       sections 2 and 3                    the same, at most 2% of a level's
+                                                                               instances added or moved
+Constraints and port budgets               section 7                           the same
+Replica on the packet's own source port    queued                              not queued, no enqueue event, no response
+Release of a multicast                     after its last copy's response      after its last copy's response and its
+                                                                               last skip, possibly with no response
+``WATERMARK`` (slice window 0x3010)        reads zero                          low-water threshold, bits 9:0
+``LOW_WATER`` (slice window 0x3014)        reads zero                          sticky flag, write 1 to clear
+``ID`` (top 0x0000)                        0x4D514D01                          0x4D514D01
+Hand-off views                             ``make handoff``                    not collected by ``make handoff``
+=========================================  ==================================  ===========================================
+
+The ``ID`` register is in the top, so software cannot tell the
+revisions apart by it. A non-zero value written to bits 9:0 of
+``WATERMARK`` reads back in revision ``eco`` and reads zero in
+``base``. The
+register and reset behaviour of revision ``eco`` is given in the
+interface specification, section 7.
