@@ -117,5 +117,7 @@ The records are these:
 - ``top-20-clock.rst``: runs top-20 to top-36, the clock tree's
   latency, the port buffers, the two items that top-35's sign-off
   failed and the margins that the ECOs start from.
+- ``checks-3-project.rst``: the project's own checks on slice-12 and
+  top-35, and why flat hold fails on the inputs.
 - ``eco-1.rst``: ECO A and ECO B as stages on the routed base of both
   levels, their counts, proofs and timing.
