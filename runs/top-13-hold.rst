@@ -1,5 +1,5 @@
 =====================================================================
-top-13 to top-33: hold repair at the top, by cause
+top-13 to top-35: hold repair at the top, by cause
 =====================================================================
 
 1. Classes before repair
@@ -76,17 +76,18 @@ The hold buffers of each run are given in the next table. Classes are
 those before the repair after the tree. Hold is the flow's final
 figure at the fast corner on the extracted layout.
 
-========  ====================================  ======  ======  ======  =====  ===========
-Run       Change                                Tree    Global  Routed  Total  Final hold
-========  ====================================  ======  ======  ======  =====  ===========
+========  ====================================  ======  ======  ======  =======  ==========
+Run       Change                                Tree    Global  Routed  Total    Final hold
+========  ====================================  ======  ======  ======  =======  ==========
 top-12    30 ps margin (record top-6)           ~9,800  ~4,400  --      ~14,200  +13.2 ps
-top-13    top-12's settings, classes listed     9,773   --      --      --     --
-top-14    10 ps margin                          1,866   3,158   --      5,024  -6.1 ps
-top-15    and M5 straps at 2.16 um              1,983   3,415   --      5,398  +2.1 ps
-top-21    and repair stops at the margin        1,825   784     --      2,609  -3.4 ps
-top-29    section 2 on the M4 to M7 tree        2,628   676     383     3,687  +9.5 ps
-top-33    section 2, final settings             1,996   620     299     2,915  +10.0 ps
-========  ====================================  ======  ======  ======  =====  ===========
+top-13    top-12's settings, classes listed     9,773   --      --      --       --
+top-14    10 ps margin                          1,866   3,158   --      5,024    -6.1 ps
+top-15    and M5 straps at 2.16 um              1,983   3,415   --      5,398    +2.1 ps
+top-21    and repair stops at the margin        1,825   784     --      2,609    -3.4 ps
+top-29    section 2 on the M4 to M7 tree        2,628   676     383     3,687    +9.5 ps
+top-33    section 2                             1,996   620     299     2,915    +10.0 ps
+top-35    and the port buffers, final settings  1,978   621     422     3,021    +10.0 ps
+========  ====================================  ======  ======  ======  =======  ==========
 
 top-14's miss was ``u_admission.input_lane[1]``, whose clock gate stood
 82 um from its registers; the subtree behind it ran 251 um and put

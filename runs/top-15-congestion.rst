@@ -1,5 +1,5 @@
 =====================================================================
-top-14 to top-33: congestion at the top
+top-14 to top-35: congestion at the top
 =====================================================================
 
 1. Where it was
@@ -35,8 +35,8 @@ final global route: slices in grey, overflowing cells in red.
    :width: 440
    :alt: Overflowing global routing cells of top-15 in the spine
 
-top-33's final global route has no overflowing cell, so its picture is
-empty.
+top-33's final global route has no overflowing cell, and top-35's has
+two.
 
 2. Fixes
 ========
@@ -63,7 +63,10 @@ top-26    60%, hold repair moved, tree of larger buffers    147
 top-27    and M4, M6 reserve 0.15 in global routing         30
 top-28    and M4, M6 reserve 0.10                           7
 top-30    and the tree on M5 to M7                          3
-top-33    and M2 reserve 0.20, final settings               see below
+top-33    and M2 reserve 0.20                               0
+top-34    and buffers restored on five AXI inputs in        1
+          placement
+top-35    ... restored after the tree, final settings       2
 ========  ================================================  ========
 
 - The straps (top-15). The spine's rails reach the M5 straps through
@@ -86,9 +89,17 @@ top-33    and M2 reserve 0.20, final settings               see below
   kept there, and a fifth on M2, which holds them. The detailed router
   then had no marker to clean in any of these runs.
 
+top-33 reached zero, but five AXI inputs had lost their port buffers
+in placement (record top-20, section 3). Putting them back changed the
+final global route by a few cells: top-35, the final layout, ends with
+2 overflowing edges on M2 and M4 beside the same hot spot, against
+4,173 in top-12. The detailed router closed it with no marker.
+
 3. Open
 =======
 
+Zero overflow is not reached in the final layout: its best figure is
+2 edges (top-35), and top-33's 0 came without the five port buffers.
 The two hot spots come from the RTL's structure: eight FIFOs whose
 outputs fan out to every slice, and the fan-out table's 256 counts,
 each read by five decrement ports. Placing each unicast FIFO beside its
