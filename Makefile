@@ -89,7 +89,8 @@ FINAL_SCRIPT  := $(CURDIR)/flow/common/report_final.tcl
 # name 6_final once it is routed.
 VIEW_SOURCE  ?= 3_place
 VIEW_CORNERS := slow typical fast
-VIEW_FILES   := $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_FILES   := $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib) \
+                $(if $(filter 6_final,$(VIEW_SOURCE)),$(RESULTS)/$(DESIGN_NAME)_clock.txt)
 
 PLACE_PATTERNS := PLACE_% GPL_% %_PLACEMENT_ARGS CELL_PAD_% ENABLE_DPO DPO_% \
                   %_GLOBAL_PLACE_SKIP_IO_TCL %_GLOBAL_PLACE_TCL %_IO_PLACEMENT_TCL \

@@ -34,4 +34,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set test_mode [get_ports test_mode]
     unset_case_analysis $test_mode
     set_false_path -from $test_mode
+
+    # Input hold margin. An input's budget counts from the register
+    # nearest the mean clock arrival, which sign-off picks again on the
+    # final layout and flat timing picks among both levels' registers,
+    # so an input's hold moves with a reference that the flow does not
+    # see. In top-35 adm_valid[1] read -0.3 ps at FF in sign-off where
+    # the flow had repaired it to its 10 ps margin. The flow alone
+    # therefore repairs inputs 15 ps beyond their budget; sign-off reads
+    # the budgets of the functional constraints.
+    set input_hold_margin 15
+    set_input_delay {*}$core -min -$input_hold_margin [concat $admission_in $egress_in $scan_in]
+    set_input_delay {*}$axi  -min -$input_hold_margin $axi_in
 }

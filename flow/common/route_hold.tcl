@@ -3,6 +3,7 @@
 # Hold repair on the extracted routed layout
 # ---------------------------------------------------------------------
 
+# A level's clock adjustment comes first (CLOCK_DETAIL_ROUTE_TCL).
 # Hold is repaired on estimated wires before detailed routing, and some
 # endpoints lose up to 14 ps of it on the extracted layout, mostly scan
 # links between two gated groups whose subtrees the router lengthened.
@@ -21,22 +22,31 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# Cells and their places before any change. Every placed cell is held
+# while new cells are legalized, and only the cells locked here are
+# placed again afterwards, so blocks keep their status.
+set before {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Nets changed from here on get new guides from the incremental global
+# route. A level may adjust its clock first, on the same parasitics.
+global_route -start_incremental
+set ::clock_delay_buffers {}
+if {[info exists ::env(CLOCK_DETAIL_ROUTE_TCL)]} {
+    source $::env(CLOCK_DETAIL_ROUTE_TCL)
+}
+
 set worst [sta::worst_slack -min]
 puts [format "route_hold: worst hold slack %.1f ps on the extracted layout" $worst]
 
 if {$worst < $margin} {
-    # Cells and their places before the repair. Only the cells locked
-    # here are placed again afterwards, so blocks keep their status.
-    set before {}
-    set locked {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-
     # Port nets keep their port buffers. Sign-off wants a buffer at every
     # port that switches, and with the port nets free the repair put its
     # hold buffers between two AXI inputs and their port buffers.
@@ -52,17 +62,20 @@ if {$worst < $margin} {
     if {[info exists ::env(CTS_HOLD_REPAIR_TCL)]} {
         source $::env(CTS_HOLD_REPAIR_TCL)
     }
-    global_route -start_incremental
     repair_timing_helper -hold -hold_margin $margin
-    detailed_placement
     unset_dont_touch $port_nets
+}
 
-    # Nets of new cells and of cells that moved or were resized
-    set nets {}
-    set added 0
+if {$worst < $margin || [llength $::clock_delay_buffers]} {
+    detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+
+    # Nets of new cells and of cells that moved or were resized, clock
+    # nets of the delay buffers included
+    set nets {}
+    set added 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -74,7 +87,7 @@ if {$worst < $margin} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                 dict set nets [$net getName] $net
             }
         }
@@ -87,4 +100,9 @@ if {$worst < $margin} {
     global_route -end_incremental
     detailed_route {*}$::all_args
     puts "route_hold: $added cells added, [dict size $nets] nets routed again"
+} else {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
 }

@@ -58,3 +58,31 @@ write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
+
+# The mean clock arrival of the block's own flops at the slow corner,
+# with the late derate, and the clock port's slew it was taken at. The
+# view's clock tree paths give the earliest and the latest flop only; a
+# top that aligns its registers with the block's reads the mean here.
+if {$corner eq "slow" && [scan $stage %d] >= 4} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "views: no flops found for the clock summary"
+    }
+    set summary [open $::env(RESULTS_DIR)/${design}_clock.txt w]
+    puts $summary "# written by flow/common/write_views.tcl from $stage at the slow corner"
+    puts $summary "flops $count"
+    puts $summary [format "mean_arrival_ps %.2f" [expr {$sum / $count}]]
+    puts $summary [format "clock_port_slew_ps %.2f" [get_property [get_ports clk] slew_max_rise]]
+    close $summary
+    puts [format "views: mean arrival of %d flops %.1f ps" $count [expr {$sum / $count}]]
+}

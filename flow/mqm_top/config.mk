@@ -46,6 +46,9 @@ endif
 export PRE_SYNTH_SCRIPT = $(TOP_FLOW_DIR)/slice_abstract.tcl
 export SLICE_LEF        = $(SLICE_VIEWS)/mqm_slice.lef
 export SLICE_RTL        = $(PROJECT_DIR)/rtl/slice/mqm_slice.v
+# The slice's mean flop arrival, which the routed stage aligns the
+# top's registers with (route_clock.tcl)
+export SLICE_CLOCK_FILE = $(SLICE_RESULTS)/mqm_slice_clock.txt
 export SLICE_OUTLINE    = 98 176
 
 export ADDITIONAL_LEFS += $(SLICE_LEF)
@@ -66,6 +69,14 @@ export SYNTH_BLACKBOXES = mqm_slice
 export CHANNEL_WIDTH     = 12
 export SPINE_HEIGHT      = 48
 export EDGE_MARGIN       = 6
+# Rows along the north edge, above the upper slices, for the buffers of
+# the AXI and scan ports there. Without them a north input reached its
+# buffer in the spine over about 180 um of M7 driven from outside, and
+# in top-35 sign-off read 0.352 ns of slew (limit 0.32) at the buffer.
+# 5.4 um is one M6 strap pitch, so the strip holds one M6 strap that
+# joins its rails to the M7 straps; the rows' 2 um halo above the slices
+# leaves twelve rows.
+export NORTH_STRIP       = 5.4
 export MACRO_ROWS_HALO_Y = 2
 
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/outline.tcl
@@ -140,5 +151,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CTS_HOLD_REPAIR_TCL        = $(PROJECT_DIR)/tools/hold_repair.tcl
 export POST_DETAIL_ROUTE_TCL      = $(PROJECT_DIR)/flow/common/route_post.tcl
 export HOLD_DETAIL_ROUTE_TCL      = $(PROJECT_DIR)/flow/common/route_hold.tcl
+# The slices' registers are aligned with the top's before that repair,
+# on the extracted layout (route_clock.tcl)
+export CLOCK_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/route_clock.tcl
 export CLEAN_DETAIL_ROUTE_TCL     = $(PROJECT_DIR)/flow/common/route_clean.tcl
 export DETAILED_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -20,6 +20,21 @@ set core  [$block getCoreArea]
 set limit [expr {20 * $dbu}]
 set moved 0
 
+# The north strip's blockage (slices.tcl) comes off, so that the north
+# ports' buffers can stand there. Placement is done by now, and the
+# legalizer moves cells only to the nearest free site.
+set strips 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMax] == [$core yMax] && [$box xMin] == [$core xMin] && [$box xMax] == [$core xMax]} {
+        odb::dbBlockage_destroy $blockage
+        incr strips
+    }
+}
+if {$::env(NORTH_STRIP) > 0 && $strips != 1} {
+    error "resize_pre: found $strips north strip blockages, expected 1"
+}
+
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {

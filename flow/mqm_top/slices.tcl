@@ -10,6 +10,10 @@ set channel $::env(CHANNEL_WIDTH)
 set core_left   [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top    [ord::dbu_to_microns [$core yMax]]
+set row_height  [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+# The north strip of rows lies between the upper slices and the core's
+# north edge.
+set north       [expr {ceil($::env(NORTH_STRIP) / $row_height - 1e-6) * $row_height}]
 set dbu         [$block getDbUnitsPerMicron]
 
 # Slice instances, by master
@@ -48,7 +52,7 @@ foreach inst $slices {
   set column [expr {$index % 4}]
   set x      [expr {$first_x + $column * $step}]
   if {$index < 4} {
-    place_macro -macro_name $name -location [list $x [expr {$core_top - $height}]] -orientation R0
+    place_macro -macro_name $name -location [list $x [expr {$core_top - $north - $height}]] -orientation R0
   } else {
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX
   }
@@ -56,7 +60,7 @@ foreach inst $slices {
 
 # Placement report
 set spine_bottom $core_bottom
-set spine_top    $core_top
+set spine_top    [expr {$core_top - $north}]
 foreach name [lsort [lmap inst $slices {$inst getName}]] {
   set inst [$block findInst $name]
   set box  [$inst getBBox]
@@ -94,4 +98,16 @@ foreach first $slices {
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$nearest xMin]] \
       [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
   }
+}
+
+# North strip
+# A hard blockage keeps the placer's logic out of the strip above the
+# upper slices (in a first run it took 4,474 cells there, 779 of them
+# flops, and stretched the tree). The port buffer step ahead of repair
+# (resize_pre.tcl) takes it off once the north ports' buffers stand in
+# the strip.
+if {$north > 0} {
+  set strip_bottom [expr {round(($core_top - $north) * $dbu)}]
+  odb::dbBlockage_create $block [$core xMin] $strip_bottom [$core xMax] [$core yMax]
+  puts [format "north strip blockage y %.3f to %.3f" [expr {$core_top - $north}] $core_top]
 }
