@@ -105,6 +105,7 @@ def session(script, inputs, mode, corner, tree, log):
                      FLAT_TOP_NETLIST=str(inputs["top_netlist"]),
                      FLAT_SLICE_SPEF=str(inputs[f"slice_spef_{corner}"]),
                      FLAT_TOP_SPEF=str(inputs[f"top_spef_{corner}"]),
+                     FLAT_BOUNDARY_SPEF=str(inputs[f"boundary_spef_{corner}"]),
                      FLAT_SDC=env(MODES[mode]),
                      FLAT_TREE="1" if tree else "0",
                      FLAT_MODE=mode, FLAT_CORNER=corner)
@@ -245,6 +246,22 @@ def main():
         return fail(check, f"stage {stage} lacks {', '.join(missing)}")
     if estimate:
         print(f"      stage {stage}: parasitics estimated from placement, so the figures are estimates")
+
+    # Nets across the slices' edges get one network of both halves
+    # (spef_boundary.py), read after the rest
+    made = {}
+    for corner in CORNERS:
+        pair = (str(inputs[f"slice_spef_{corner}"]), str(inputs[f"top_spef_{corner}"]))
+        if pair not in made:
+            boundary = work / f"boundary_{corner}.spef"
+            log = work / f"boundary_{corner}.log"
+            status = run([sys.executable, str(SCRIPTS / "spef_boundary.py"), *pair, str(boundary)],
+                         dict(os.environ), log)
+            if status != 0:
+                return fail(check, f"the boundary parasitics of {corner} were not written, see {log}")
+            print(f"      {log.read_text().strip()}")
+            made[pair] = boundary
+        inputs[f"boundary_spef_{corner}"] = made[pair]
 
     if check == "flat_timing":
         return timing(inputs, tree, estimate, work)

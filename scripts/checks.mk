@@ -204,4 +204,16 @@ check-project-cases: $(CELL_COPIES)
 	    FLAT_FUNC_SDC=$(CASES)/check_flat/tree.sdc FLAT_SHIFT_SDC=$(CASES)/check_flat/tree.sdc \
 	    $(CHECK_PYTHON) scripts/check_flat.py clock-tree; \
 	expect idle_power idle_power env POWER_REPORTS=$(CASES)/check_idle_power $(CHECK_PYTHON) scripts/check_idle_power.py; \
+	: "expected.spef was written by spef_boundary.py from slice.spef and top.spef, and read through by hand"; \
+	expect spef_boundary_missing spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
+	    $(CASES)/check_spef_boundary/slice_missing_port.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_missing.spef; \
+	expect spef_boundary_units spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
+	    $(CASES)/check_spef_boundary/slice_other_units.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_units.spef; \
+	if $(CHECK_PYTHON) scripts/spef_boundary.py $(CASES)/check_spef_boundary/slice.spef $(CASES)/check_spef_boundary/top.spef \
+	        $(CASE_WORK)/boundary_good.spef > $(CASE_WORK)/boundary_good.log 2>&1 \
+	    && cmp -s $(CASE_WORK)/boundary_good.spef $(CASES)/check_spef_boundary/expected.spef; then \
+	    passed=$$((passed + 1)); echo "ok    spef_boundary_joined: the two halves form the expected networks"; \
+	else \
+	    failed=$$((failed + 1)); echo "miss  spef_boundary_joined: output differs from $(CASES)/check_spef_boundary/expected.spef"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

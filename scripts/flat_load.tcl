@@ -49,6 +49,15 @@ foreach slice $slices {
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
+# A net across a slice's edge is two nets here, and the timer would use
+# the driver's half alone. Each such net's two halves, joined by
+# spef_boundary.py, replace them.
+if {![info exists ::env(FLAT_BOUNDARY_SPEF)] || ![file exists $::env(FLAT_BOUNDARY_SPEF)]} {
+    puts "FLAT-ERROR no boundary parasitics"
+    exit 2
+}
+read_spef $::env(FLAT_BOUNDARY_SPEF)
+
 # =====================================================================
 # Constraints
 # =====================================================================
