@@ -649,16 +649,18 @@ pins face the spine. Channels between slices hold no standard cells.
 The top routes on M1 to M7.
 
 The floorplan script derives the outline from the slice's abstract.
-The settings are a 12 um channel, a 48 um spine and a 6 um edge
-margin, each rounded to the grids as follows.
+The settings are a 12 um channel, a 48 um spine, a 5.4 um strip of
+rows along the north edge and a 6 um edge margin, each rounded to the
+grids as follows.
 
 - The core width is four slices and three channels,
   4 x 97.74 + 3 x 12 = 426.96 um, plus one site for the slices' snap to
   the pin tracks, rounded up to the site grid: 427.032 um.
-- The spine is 48 um rounded up to whole rows of 0.27 um, 48.06 um.
-  The core height is 2 x 175.77 + 48.06 = 399.60 um.
+- The spine is 48 um rounded up to whole rows of 0.27 um, 48.06 um,
+  and the north strip is 20 rows, 5.40 um. The core height is
+  2 x 175.77 + 48.06 + 5.40 = 405.00 um.
 - The margins are 6.048 um at the sides and 6.21 um at the top and
-  bottom, which gives a die of 439.128 x 412.02 um.
+  bottom, which gives a die of 439.128 x 417.42 um.
 - The columns step by the slice width plus the channel, rounded down
   to the M5 pitch of 0.048 um, so every slice pin stays on the top's
   tracks. The step is 109.728 um and each channel is 11.988 um.
@@ -672,6 +674,18 @@ Instances              Row    Orientation  Lower-left corner x, y (um)
 ``u_slice0`` to ``3``  upper  R0           6.048 + 109.728 k, 230.04
 ``u_slice4`` to ``7``  lower  MX           6.048 + 109.728 k, 6.21
 =====================  =====  ===========  ============================
+
+The north strip runs from y = 405.81 to 411.21 um, above the upper
+slices. It holds the buffers of the north ports (AXI4-Lite and scan),
+each beside its pin: in top-35, without it, an AXI input reached its
+buffer in the spine over about 180 um of M7 driven from outside the
+block, and sign-off read 0.352 ns of slew at that buffer against a
+limit of 0.32 ns. A placement blockage keeps the strip free during
+global placement (in a run without it the placer took 4,474 cells
+there, 779 of them flops, and the tree stretched to reach them), and
+comes off once the port buffers stand in it. The rows' 2 um halo above
+the slices leaves twelve rows, and one pair of M6 straps crosses the
+strip to join its rails to the M7 straps.
 
 The spine runs from y = 181.98 to 230.04 um. Its width is set by its
 wires, not its cells. The slices block M1 to M6, so every east-west bus
@@ -689,14 +703,15 @@ its buses would not fit.
 Admission enters at the spine's west end and egress at its east end.
 The dispatch and request FIFOs, the response boundary registers, the
 fan-out table and the configuration logic are placed in the spine. The
-north and south ports reach the spine on M7 over the slices, and the
-channels stay empty. The dispatch's unicast FIFOs and the fan-out
+north ports' wires reach the spine on M7 over the slices from their
+buffers in the north strip, the south ports' wires from the spine's
+output buffers, and the channels stay empty. The dispatch's unicast FIFOs and the fan-out
 table each pack several thousand cells into about 40 um of the spine.
 The placer swells the cells there until the wires' demand is 60% of
 the tracks around them, and global routing keeps a tenth of M4 and M6
 and a fifth of M2 in reserve. The final global route then has no
-overflow in top-33, and 2 overflowing edges in top-35, whose five
-restored port buffers changed a few routes. A taller spine of 54 um
+overflow in top-33, 2 overflowing edges in top-35, whose five restored
+port buffers changed a few routes, and none in top-37. A taller spine of 54 um
 routed worse, since the buses grew longer (run record top-15).
 
 5.4 Slice boundary budget
@@ -777,10 +792,24 @@ about 290 ps before the slices' and every slice input would miss hold.
 The top's tree is built of BUFx12, BUFx16f and BUFx24 cells and routes
 on M5 to M7, clear of the spine's crowded M4. Routed on M4 to M7 with
 BUFx12 alone it reached the latest register at 616 ps (top-14), and
-now at 533 ps, with the top's registers at 501 ps and the slices' at
-465 ps on average (top-33, flat with the late derate). The 62 ps left
-under the limit are the room for the flops that the ECOs add. top-35
-keeps top-33's tree cell for cell.
+at 533 ps in top-33, with the top's registers at 501 ps and the
+slices' at 465 ps on average (flat with the late derate).
+
+The slices' flops were thus clocked 35 to 50 ps before the top's
+registers (checks-3). Flat timing counts the port budgets from the
+mean arrival over both levels, so every input into a top register lost
+that much hold (-27.5 ps at FF), and slice outputs into top registers
+lost it in the shift mode. The slices' clock pins are therefore
+aligned on the extracted routed layout, ahead of the hold repair
+there: the slice's view stage measures the mean arrival of its own
+flops behind its clock pin (247.8 ps at SS with the late derate in
+slice-12), and each slice pin whose flops then come more than 5 ps
+before the mean of the top's registers gets one delay buffer beside
+it, of the kind (BUFx2 to BUFx6f, LVT or RVT) that leaves it nearest.
+In top-37 the slices came 13 to 27 ps early, and each took one BUFx6f
+that left it within 8 ps. Done after the tree on estimated wires, the
+same measure read the slice pins about 100 ps and the top's registers
+about 55 ps later than extraction does, so it is not done there.
 
 The AXI endpoint's registers sit behind the divider's gate and are
 balanced to the core registers like the rest, with the gate taking the
@@ -1113,6 +1142,16 @@ never does. The project's own checks measure flat timing and the clock
 tree across both levels, the idle-to-full power ratio, the scan shift
 through the stitched netlists, the SLVT share and the four-state
 outputs.
+
+Flat timing reads each slice's parasitics under the slice's instance
+path and the top's as they are. A net that crosses a slice's edge is
+then two nets, and the timer uses the driver's half alone, so a slice
+output into a top register was timed with the slice's output buffer
+driving about 1 fF and no top wire; flat hold read -20.1 ps at FF
+there on top-37, where the top with the slice's views reads +27.5 ps.
+``scripts/spef_boundary.py`` joins the two halves of each such net
+(2,293 nets) into one network, which flat timing reads last. With it,
+flat hold on top-37 is +9.6 ps at FF.
 
 12. Departures from the architecture plan
 =========================================
