@@ -72,6 +72,7 @@ slice-12  mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990 
 top-34    mqm_top    routed       +42.3     0.0   +10.0         1   0     8,028   54,073  d0d957b, trial
 top-35    mqm_top    routed       +52.0     0.0   +10.0         2   0     8,010   54,472  d0d957b, f742d36
 top-36    mqm_top    routed       +48.0     0.0   +10.1         1   0     8,106   54,905  d0d957b, trial
+top-37    mqm_top    routed       +70.1     0.0   +10.2         0   0     8,170   55,888  d0d957b, dbaf739
 ========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -121,3 +122,7 @@ The records are these:
   top-35, and why flat hold fails on the inputs.
 - ``eco-1.rst``: ECO A and ECO B as stages on the routed base of both
   levels, their counts, proofs and timing.
+- ``top-37-closure.rst``: the north strip for the north ports'
+  buffers, the slices' clock aligned with the top's registers after
+  routing, and flat timing with the nets across the slices' edges
+  joined.
