@@ -398,6 +398,7 @@ ci-function:
 # Every step runs even after one has failed, so a CI log shows all
 # that failed.
 CI_STEPS := ci-function ci-eco ci-unit ci-flow ci-flow-cases ci-floorplan check-floorplan-cases eco-count-cases \
+            check-spef-boundary-cases \
             ci-equiv ci-early
 
 ci:
@@ -452,6 +453,8 @@ SIGNOFF_ECO_TOP   := build/signoff-top-eco
 eco-sources:
 	rm -rf build/eco/src
 	bash eco/apply.sh build/eco/src
+	mkdir -p build/eco/src/tools
+	cp tools/run_sim.sh build/eco/src/tools/
 
 signoff-eco: eco-sources
 	$(MAKE) --no-print-directory eco THREADS=$(SIGNOFF_THREADS)
@@ -460,12 +463,17 @@ signoff-eco: eco-sources
 	echo "eco sign-off: slice exit $$slice, top exit $$top"; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
-# Hand-off views of both levels from their routed databases: GDS, LEF,
-# Liberty at three corners, netlist, SPEF and SDC, in build/handoff.
+# Hand-off views of both levels and both revisions from their routed
+# databases: GDS, LEF, Liberty at three corners, netlist, SPEF and the
+# SDC of each mode, in build/handoff, with the ECO scripts and proofs.
+# The ECO stages are the eco revision's layouts; their proofs come from
+# make eco.
 handoff:
 	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) final views
 	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) VIEW_SOURCE=6_final final views
-	BUILD=$(BUILD) bash scripts/handoff.sh
+	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(THREADS) eco-b
+	$(SUBMAKE) LEVEL=mqm_top THREADS=$(THREADS) SLICE_RESULTS=$(abspath $(BUILD))/mqm_slice/orfs/results/asap7/mqm_slice/base eco-b
+	BUILD=$(BUILD) HANDOFF_SLOW_LIBS="$(CHECK_SLOW_LIBS)" HANDOFF_TIMER="$(CHECK_TIMER)" bash scripts/handoff.sh
 
 clean:
 	rm -rf $(LEVEL_DIR)

@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------
 
 .PHONY: check-slvt check-flat-timing check-clock-tree check-idle-power \
-        check-scan-shift check-four-state check-project check-project-cases
+        check-scan-shift check-four-state check-project check-project-cases \
+        check-project-eco check-spef-boundary-cases
 
 include tools/sim.mk
 
@@ -152,8 +153,10 @@ check-scan-shift: $(CELL_COPIES) $(filter $(CHECK_DIR)/%,$(SCAN_SLICE_NETLIST) $
 	grep -h -E '^(PASS|FAIL)' $(CHECK_DIR)/scan/mqm_slice.log $(CHECK_DIR)/scan/mqm_top.log; \
 	exit $$status
 
+FOUR_STATE_RUN_SIM  ?= $(RUN_SIM)
+FOUR_STATE_SIM_LOGS ?= $(RUN_SIM_LOGS)
 check-four-state:
-	@FOUR_STATE_RUN=$(RUN_SIM) FOUR_STATE_LOGS=$(RUN_SIM_LOGS) scripts/check_four_state.sh
+	@FOUR_STATE_RUN="$(FOUR_STATE_RUN_SIM)" FOUR_STATE_LOGS=$(FOUR_STATE_SIM_LOGS) scripts/check_four_state.sh
 
 # =====================================================================
 # All checks and their bad inputs
@@ -173,6 +176,51 @@ check-project:
 	done; \
 	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The eco revision: the same checks on the layouts of ECO B at both
+# levels, from the flow's extraction, with the eco revision's RTL and
+# testbench (build/eco/src, from make eco-sources) for the workload's
+# windows and the four-state runs. Its results go to build/checks-eco.
+ECO_CHECK_SRC     := $(abspath $(BUILD))/eco/src
+ECO_CHECK_RESULTS  = $(abspath $(BUILD))/eco/$(1)/orfs/results/asap7/$(1)/eco_b
+ECO_CHECK_ARGS = CHECK_DIR=$(abspath $(BUILD))/checks-eco \
+    SLVT_STAGE=final FLAT_STAGE=final POWER_STAGE=final SCAN_STAGE=final \
+    CHECK_SLICE_RESULTS=$(call ECO_CHECK_RESULTS,mqm_slice) CHECK_TOP_RESULTS=$(call ECO_CHECK_RESULTS,mqm_top) \
+    RUN_SIM="bash $(ECO_CHECK_SRC)/tools/run_sim.sh" RUN_SIM_LOGS=$(ECO_CHECK_SRC)/build/tb/poppy \
+    POWER_BENCH_DIR=$(ECO_CHECK_SRC)/tb
+
+check-project-eco:
+	@[ -f $(ECO_CHECK_SRC)/tools/run_sim.sh ] || { echo "FAIL  check_project_eco  no eco sources, run make eco-sources"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-project $(ECO_CHECK_ARGS)
+
+# The boundary parasitics of flat timing: two bad inputs must fail, and
+# a small pair must join into the expected networks. expected.spef was
+# written by spef_boundary.py from slice.spef and top.spef, and read
+# through by hand.
+check-spef-boundary-cases:
+	@passed=0; failed=0; mkdir -p $(CASE_WORK); \
+	expect() { \
+	    name=$$1; check=$$2; shift 2; \
+	    "$$@" > $(CASE_WORK)/$$name.log 2>&1; status=$$?; \
+	    line=$$(grep -m 1 "^FAIL  $$check " $(CASE_WORK)/$$name.log); \
+	    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	        passed=$$((passed + 1)); echo "ok    $$name: $$line"; \
+	    else \
+	        failed=$$((failed + 1)); echo "miss  $$name: exit $$status, no FAIL line for $$check"; \
+	    fi; \
+	}; \
+	expect spef_boundary_missing spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
+	    $(CASES)/check_spef_boundary/slice_missing_port.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_missing.spef; \
+	expect spef_boundary_units spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
+	    $(CASES)/check_spef_boundary/slice_other_units.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_units.spef; \
+	if $(CHECK_PYTHON) scripts/spef_boundary.py $(CASES)/check_spef_boundary/slice.spef $(CASES)/check_spef_boundary/top.spef \
+	        $(CASE_WORK)/boundary_good.spef > $(CASE_WORK)/boundary_good.log 2>&1 \
+	    && cmp -s $(CASE_WORK)/boundary_good.spef $(CASES)/check_spef_boundary/expected.spef; then \
+	    passed=$$((passed + 1)); echo "ok    spef_boundary_joined: the two halves form the expected networks"; \
+	else \
+	    failed=$$((failed + 1)); echo "miss  spef_boundary_joined: output differs from $(CASES)/check_spef_boundary/expected.spef"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Each bad input must make its check print FAIL and exit non-zero
 CASES     := tests/cases
@@ -204,16 +252,6 @@ check-project-cases: $(CELL_COPIES)
 	    FLAT_FUNC_SDC=$(CASES)/check_flat/tree.sdc FLAT_SHIFT_SDC=$(CASES)/check_flat/tree.sdc \
 	    $(CHECK_PYTHON) scripts/check_flat.py clock-tree; \
 	expect idle_power idle_power env POWER_REPORTS=$(CASES)/check_idle_power $(CHECK_PYTHON) scripts/check_idle_power.py; \
-	: "expected.spef was written by spef_boundary.py from slice.spef and top.spef, and read through by hand"; \
-	expect spef_boundary_missing spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
-	    $(CASES)/check_spef_boundary/slice_missing_port.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_missing.spef; \
-	expect spef_boundary_units spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
-	    $(CASES)/check_spef_boundary/slice_other_units.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_units.spef; \
-	if $(CHECK_PYTHON) scripts/spef_boundary.py $(CASES)/check_spef_boundary/slice.spef $(CASES)/check_spef_boundary/top.spef \
-	        $(CASE_WORK)/boundary_good.spef > $(CASE_WORK)/boundary_good.log 2>&1 \
-	    && cmp -s $(CASE_WORK)/boundary_good.spef $(CASES)/check_spef_boundary/expected.spef; then \
-	    passed=$$((passed + 1)); echo "ok    spef_boundary_joined: the two halves form the expected networks"; \
-	else \
-	    failed=$$((failed + 1)); echo "miss  spef_boundary_joined: output differs from $(CASES)/check_spef_boundary/expected.spef"; \
-	fi; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$passed passed, $$failed failed"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spef-boundary-cases || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
