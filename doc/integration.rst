@@ -4,17 +4,16 @@ meiningen-QM chip integration
 
 ``mqm_top`` is the queue manager of one pipe, delivered as a hardened
 block. The chip has four pipes, so it places four copies and ties each
-copy's ``pipe_id`` to its pipe number. The block is 439.128 x 412.02 um
+copy's ``pipe_id`` to its pipe number. The block is 439.128 x 417.42 um
 and holds eight ``mqm_slice`` instances in two rows around a logic
 spine. It routes on M1 to M7 and leaves the layers above to the chip.
 Every output is driven from a register, and the behaviour at the ports
 is given in the interface specification.
 
-Layout figures are those of top-35, the block's final layout, on the
-slice of slice-12. The top's last whole sign-off run that passed is
-top-12, on the earlier slice outline of slice-10, and figures taken
-from it say so. top-35's own sign-off run fails two items, which the
-README lists.
+Layout figures are those of top-38 on slice-13, the layouts of
+``make signoff`` from a clean checkout (run record signoff-1), whose
+layouts are byte for byte those of top-37 and slice-12. Figures taken
+from earlier runs name them.
 
 1. Instantiation
 ================
@@ -50,7 +49,7 @@ leaves on the east edge, both within the height of the spine. The AXI
 and test ports are on the north edge over the two middle columns of
 slices, and the release port is on the south edge under the middle
 channel. The pin counts in the next table are read from the routed
-layout of top-35. The pin placer spreads each west and east bus over
+layout of top-37. The pin placer spreads each west and east bus over
 M4 and M6, and the abstract gives the layer of every pin.
 
 =====  =====  ====  =========================================  ======================  ==========
@@ -58,14 +57,14 @@ Side   Layer  Pins  Ports                                      Span (um)        
 =====  =====  ====  =========================================  ======================  ==========
 west   M4     162   ``adm_*``, ``pipe_id``, ``rst_n``          y = 182.028 to 230.028  84 x 24
 west   M6     115   ``adm_*``, ``axi_rst_n``, ``clk``          y = 182.032 to 230.032  69 x 32
-east   M4     226   ``eg_*``                                   y = 184.236 to 228.012  84 x 24
-east   M6     166   ``eg_*``                                   y = 184.208 to 227.984  69 x 32
+east   M4     228   ``eg_*``                                   y = 182.028 to 230.028  84 x 24
+east   M6     164   ``eg_*``                                   y = 182.032 to 230.032  69 x 32
 north  M7     193   ``axi_*``, ``test_mode``, ``scan_*``       x = 122.512 to 317.200  32 x 69
 south  M7     9     ``rel_valid``, ``rel_tag``                 x = 223.504 to 225.296  32 x 69
 =====  =====  ====  =========================================  ======================  ==========
 
 The 871 signal pins match the port widths of the interface
-specification, section 2.1. The ``clk`` pin is on M6 at y = 206.992 um,
+specification, section 2.1. The ``clk`` pin is on M6 at y = 205.068 um,
 within 1 um of the middle of the spine, where the clock tree starts.
 
 2.2 Supply pins
@@ -127,15 +126,16 @@ across both levels at the slow corner with the 5% late derate.
 =========================================  ============================  ========
 Figure                                     Measured (run)                Limit
 =========================================  ============================  ========
-latest register, ``core_clk``              533.0 ps (top-33),            595 ps
-                                           589.0 ps (checks-2, top-12)
-mean of the top's registers                501 ps (top-33)
-mean of the slices' registers              465 ps (top-33)
-latest register, ``axi_clk``               571.0 ps (checks-2, top-12)   714 ps
-skew across both levels, ``core_clk``      83.8 ps (top-33),             100 ps
-                                           82.5 ps (checks-2, top-12)
-skew of the port registers at sign-off     20.2 ps (top-12)
+latest register, ``core_clk``              530.0 ps (top-37)             595 ps
+mean of the top's registers                505.5 ps (top-37)
+mean of the slices' registers              505.4 ps (top-37)
+latest register, ``axi_clk``               512.2 ps (top-37)             714 ps
+skew across both levels, ``core_clk``      41.1 ps (top-37)              100 ps
 =========================================  ============================  ========
+
+Each slice's clock pin has one delay buffer ahead of it, chosen on the
+extracted layout so that the slice's flops meet the mean of the top's
+registers (specification, section 7).
 
 4. Resets
 =========
@@ -261,10 +261,12 @@ ps in the ``shift`` mode (top-12). The flow's own timing of top-33 read
 8. Hand-off views
 =================
 
-``make handoff`` builds both levels to GDS and collects their views in
-``build/handoff/mqm_top`` and ``build/handoff/mqm_slice``, with a
-``SHA256SUMS`` list to compare a copy with its build. The files of
-each level are given in the next table, with ``L`` the level's name.
+``make handoff`` builds both levels of both revisions to GDS and
+collects their views in ``build/handoff/REVISION/LEVEL`` (``base`` and
+``eco``; ``mqm_top`` and ``mqm_slice``), with a ``SHA256SUMS`` list to
+compare a copy with its build. The eco revision's layouts are those of
+the ECO B stage on the routed base. The files of each level are given
+in the next table, with ``L`` the level's name.
 
 =====================  ================================================
 File                   Content
@@ -277,8 +279,9 @@ File                   Content
 ``L.v``                routed netlist, the top's with ``mqm_slice`` as a
                        cell
 ``L.spef``             extracted parasitics of the routed layout
-``L.func.sdc``         constraints of the ``func`` mode
-``L.shift.sdc``        constraints of the ``shift`` mode
+``L.func.sdc``         constraints of the ``func`` mode, written out on
+                       the final layout, reading alone
+``L.shift.sdc``        constraints of the ``shift`` mode, the same
 ``L.routed.sdc``       constraints that the router closed with
 =====================  ================================================
 
@@ -298,10 +301,18 @@ fast       FF       0.77 V   0 C
 The 88 memories of the slices are the kit's ``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeregfile_128x64``, which have no layout.
 Their cells in the GDS are empty, and chip-level DRC, LVS and fill must
-treat them as black boxes. The constraints take the port budgets
-from the sign-off command's helper ``at_mean_arrival``. A chip flow
-without it must replace each call by the clock option and account for
-the mean clock arrival itself.
+treat them as black boxes.
+
+The project's constraints count each port budget from the register
+nearest the mean clock arrival, which a helper of the sign-off command
+finds on the routed layout. The hand-off constraints are those files
+read on the final netlist and parasitics with the tree built and
+written out again (``scripts/handoff_sdc.tcl``), so every budget names
+its reference register with ``-reference_pin`` and the file reads alone;
+the collector reads each one again in a fresh session and fails if it
+does not. ``build/handoff/eco_scripts`` holds the ECO patches, the ECO
+stages and the count script, and the equivalence proof log of each ECO
+at each level.
 
 9. Revisions
 ============
@@ -325,7 +336,7 @@ Release of a multicast                     after its last copy's response      a
 ``WATERMARK`` (slice window 0x3010)        reads zero                          low-water threshold, bits 9:0
 ``LOW_WATER`` (slice window 0x3014)        reads zero                          sticky flag, write 1 to clear
 ``ID`` (top 0x0000)                        0x4D514D01                          0x4D514D01
-Hand-off views                             ``make handoff``                    not collected by ``make handoff``
+Hand-off views                             ``build/handoff/base``              ``build/handoff/eco``
 =========================================  ==================================  ===========================================
 
 The ``ID`` register is in the top, so software cannot tell the

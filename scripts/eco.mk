@@ -49,7 +49,10 @@ eco_slice_files = $(wildcard $(addprefix $(call ECO_SLICE_RESULTS,$(1))/,$(SLICE
 ECO_SYNTH_SLICE := SLICE_RESULTS=$(ECO_SLICE_BASE)
 endif
 
-ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=eco_$(1) $(eco_slice)
+# The hold step on the routed layout stops at the margin at both levels
+# (tools/hold_repair.tcl); the slice's own flow has no such step.
+ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK_HOME) FLOW_VARIANT=eco_$(1) $(eco_slice) \
+           CTS_HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl
 ECO_MAKE = $(SUBMAKE) LEVEL=$(LEVEL) BUILD=$(BUILD) THREADS=$(THREADS) ECO_SOURCE=$(ECO_SOURCE) \
            ECO_BASE=$(ECO_BASE)
 
@@ -80,7 +83,8 @@ endif
 # =====================================================================
 
 ECO_SYNTH_VARS  := $(filter-out VERILOG_FILES,$(SYNTH_VARS)) ECO_SYNTH_SLICE
-ECO_LAYOUT_VARS := ECO_PATCH_SCRIPT ECO_LAYOUT_SCRIPT ECO_PRIOR_FILES ECO_SLICE_FILES \
+ECO_HOLD_FILES  := $(CURDIR)/flow/common/route_hold.tcl $(CURDIR)/tools/hold_repair.tcl
+ECO_LAYOUT_VARS := ECO_PATCH_SCRIPT ECO_LAYOUT_SCRIPT ECO_HOLD_FILES ECO_PRIOR_FILES ECO_SLICE_FILES \
                    $(ROUTE_VARS) $(FINAL_VARS) VIEW_SCRIPT VIEW_CORNERS
 
 ECO_PRIOR_FILES := $(addprefix $(ECO_BASE)/,6_final.odb 6_final.sdc 6_final.v)
@@ -114,7 +118,8 @@ $(ECO_STAMPS)/synth_$(1).$(ECO_SYNTH_KEY_$(1)): | $(ECO_STAMPS)/rtl_$(1).$(ECO_R
 	touch $$@
 
 # The patch plan, the edit on the prior revision's routed database,
-# then the stock finish, the final report and the block's views.
+# then the stock finish, the final report and the level's views, which
+# the top's ECO reads of the slice and the hand-off takes of both.
 $(ECO_STAMPS)/layout_$(1).$(ECO_KEY_$(1)): | $(ECO_STAMPS)/synth_$(1).$(ECO_SYNTH_KEY_$(1)) $(if $(filter b,$(1)),eco-a)
 	rm -rf $(call eco_results,$(1)) $(call eco_reports,$(1)) $(call eco_logs,$(1)) $(ECO_STAMPS)/layout_$(1).*
 	mkdir -p $(call eco_results,$(1)) $(call eco_logs,$(1))
@@ -129,10 +134,10 @@ $(ECO_STAMPS)/layout_$(1).$(ECO_KEY_$(1)): | $(ECO_STAMPS)/synth_$(1).$(ECO_SYNT
 	$$(call ECO_ORFS,$(1)) do-gds
 	$$(call ECO_ORFS,$(1)) run RUN_SCRIPT=$(FINAL_SCRIPT) RUN_LOG_NAME_STEM=6_summary
 	cat $(call eco_reports,$(1))/final_summary.rpt
-	$(if $(filter mqm_slice,$(LEVEL)),for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	    $$(call ECO_ORFS,$(1)) run RUN_SCRIPT=$(VIEW_SCRIPT) VIEW_SOURCE=6_final VIEW_CORNER=$$$$corner \
 	        RUN_LOG_NAME_STEM=6_views_$$$$corner || exit 1; \
-	done)
+	done
 	touch $$@
 
 eco-$(1): $(ECO_STAMPS)/layout_$(1).$(ECO_KEY_$(1))

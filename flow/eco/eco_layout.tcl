@@ -122,6 +122,47 @@ set seeds {}
 set renamed {}
 set eco_prefix $::env(ECO_PREFIX)
 
+# New logic reads an input port behind the port's buffer. Where the
+# port has no buffer of its own, one is put beside its pin and takes
+# all of the port's loads, since sign-off wants a buffer at every port
+# that switches (seven slice inputs first read by ECO A, pipe_id and
+# slice_id among them, had none). These buffers keep their place.
+set ::pinned {}
+proc port_net {bterm} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq $net} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set index  [llength $::added]
+    set buffer [odb::dbInst_create $block $master "${::eco_prefix}_input_$index"]
+    set inner  [odb::dbNet_create $block "${::eco_prefix}_input_net_$index"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set core [$block getCoreArea]
+    set pin  [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::added $buffer
+    dict set ::pinned [$buffer getName] 1
+    puts "eco: buffer [$buffer getName] put on input [$bterm getName]"
+    return $inner
+}
+
 # A reference names an existing net, a cell's output pin or a port.
 proc ref_net {ref} {
     set block [ord::get_db_block]
@@ -142,7 +183,7 @@ proc ref_net {ref} {
             }
         }
         port {
-            set net [[$block findBTerm $name] getNet]
+            set net [port_net [$block findBTerm $name]]
         }
     }
     if {$net eq "NULL"} {
@@ -452,6 +493,9 @@ set pending $added
 for {set round 0} {$round < 8 && [llength $pending]} {incr round} {
     set waiting {}
     foreach inst $pending {
+        if {[dict exists $::pinned [$inst getName]]} {
+            continue
+        }
         set points [placed_neighbours $inst]
         if {![llength $points]} {
             lappend waiting $inst
@@ -477,6 +521,9 @@ foreach inst $pending {
 # of all its neighbours, new ones included.
 for {set round 0} {$round < 10} {incr round} {
     foreach inst $added {
+        if {[dict exists $::pinned [$inst getName]]} {
+            continue
+        }
         set points [placed_neighbours $inst]
         set x 0
         set y 0
@@ -607,11 +654,11 @@ close $listing
 
 # Repairs run only where a margin is missed, and then keep to the
 # failing paths and leave the tree as it is. A full setup repair here
-# resizes thousands of cells on paths that meet. Hold is repaired only
-# at ends that miss it, and those are aimed the level's hold margin past
-# zero: with the margin itself as the aim, every old scan link under it
-# took a buffer (331 in one slice ECO). The first round works on
-# placement estimates, the second on the incremental global route.
+# resizes thousands of cells on paths that meet. Hold is repaired once,
+# on the extracted routed layout, at ends under the level's hold margin
+# and only up to it (route_hold.tcl). The first round of setup and
+# design repair works on placement estimates, the second on the
+# incremental global route.
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin  [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 set design_args {}
@@ -635,9 +682,9 @@ proc repair {} {
     if {[worst_slack -max] < $::setup_margin} {
         repair_timing -setup -setup_margin $::setup_margin -few_cells -skip_last_gasp
     }
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin 0 -hold_beyond $::hold_margin -skip_cell_moves
-    }
+    # Hold is left to the step on the extracted routed layout below,
+    # which stops at the margin. Here, on estimated wires, one endpoint
+    # at -1.2 ps of the top's ECO B took 3,105 buffers.
     foreach name [dict keys $::tree_cells] {
         set inst [[ord::get_db_block] findInst $name]
         if {$inst ne "NULL"} {
@@ -800,6 +847,29 @@ for {set attempt 1} {1} {incr attempt} {
     reroute $blocked
     global_route -end_incremental
 }
+
+# Hold on the extracted layout, as the top's own routed stage does:
+# every endpoint under the level's hold margin is repaired with the
+# other cells held, and only the changed nets are routed again. The
+# repair above acts on estimated wires and only below zero, and left
+# the top's ECO A and the slice's ECO B at -5.7 ps at FF. The slice's
+# flow has no such stage, so its ECO takes the common one. The tree is
+# frozen, so the top's clock step does not run.
+set hold_script [file join [file dirname [file normalize [info script]]] .. common route_hold.tcl]
+if {[info exists ::env(HOLD_DETAIL_ROUTE_TCL)] && $::env(HOLD_DETAIL_ROUTE_TCL) ne ""} {
+    set hold_script $::env(HOLD_DETAIL_ROUTE_TCL)
+}
+if {![info exists ::env(DETAILED_ROUTE_HOLD_MARGIN)]} {
+    set ::env(DETAILED_ROUTE_HOLD_MARGIN) $hold_margin
+}
+unset -nocomplain ::env(CLOCK_DETAIL_ROUTE_TCL)
+set ::all_args $route_args
+# Sourced in a procedure of its own, as the flow sources it, so that
+# its variables stay apart from this script's
+proc eco_hold {script} {
+    source $script
+}
+eco_hold $hold_script
 
 # Nets named in markers that the route left are routed again, for two
 # rounds at most. The level's own clean-up, which also reroutes every
