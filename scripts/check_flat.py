@@ -255,7 +255,8 @@ def main():
         if pair not in made:
             boundary = work / f"boundary_{corner}.spef"
             log = work / f"boundary_{corner}.log"
-            status = run([sys.executable, str(SCRIPTS / "spef_boundary.py"), *pair, str(boundary)],
+            status = run([sys.executable, str(SCRIPTS / "spef_boundary.py"),
+                          "--slice-netlist", str(inputs["slice_netlist"]), *pair, str(boundary)],
                          dict(os.environ), log)
             if status != 0:
                 return fail(check, f"the boundary parasitics of {corner} were not written, see {log}")

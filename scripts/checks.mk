@@ -193,10 +193,14 @@ check-project-eco:
 	@[ -f $(ECO_CHECK_SRC)/tools/run_sim.sh ] || { echo "FAIL  check_project_eco  no eco sources, run make eco-sources"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-project $(ECO_CHECK_ARGS)
 
-# The boundary parasitics of flat timing: two bad inputs must fail, and
-# a small pair must join into the expected networks. expected.spef was
-# written by spef_boundary.py from slice.spef and top.spef, and read
-# through by hand.
+# The boundary parasitics of flat timing: two bad inputs must fail (a
+# port that the slice's netlist reads has no parasitics; other units),
+# and small pairs must join into the expected networks, one with a port
+# that no cell of the slice reads. expected.spef and expected_unread.spef
+# were written by spef_boundary.py from slice.spef with top.spef and
+# top_unread.spef, and read through by hand.
+BOUNDARY_CASES := tests/cases/check_spef_boundary
+BOUNDARY        = $(CHECK_PYTHON) scripts/spef_boundary.py --slice-netlist $(BOUNDARY_CASES)/slice.v
 check-spef-boundary-cases:
 	@passed=0; failed=0; mkdir -p $(CASE_WORK); \
 	expect() { \
@@ -209,17 +213,22 @@ check-spef-boundary-cases:
 	        failed=$$((failed + 1)); echo "miss  $$name: exit $$status, no FAIL line for $$check"; \
 	    fi; \
 	}; \
-	expect spef_boundary_missing spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
-	    $(CASES)/check_spef_boundary/slice_missing_port.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_missing.spef; \
-	expect spef_boundary_units spef_boundary $(CHECK_PYTHON) scripts/spef_boundary.py \
-	    $(CASES)/check_spef_boundary/slice_other_units.spef $(CASES)/check_spef_boundary/top.spef $(CASE_WORK)/boundary_units.spef; \
-	if $(CHECK_PYTHON) scripts/spef_boundary.py $(CASES)/check_spef_boundary/slice.spef $(CASES)/check_spef_boundary/top.spef \
-	        $(CASE_WORK)/boundary_good.spef > $(CASE_WORK)/boundary_good.log 2>&1 \
-	    && cmp -s $(CASE_WORK)/boundary_good.spef $(CASES)/check_spef_boundary/expected.spef; then \
-	    passed=$$((passed + 1)); echo "ok    spef_boundary_joined: the two halves form the expected networks"; \
-	else \
-	    failed=$$((failed + 1)); echo "miss  spef_boundary_joined: output differs from $(CASES)/check_spef_boundary/expected.spef"; \
-	fi; \
+	expect spef_boundary_missing spef_boundary $(BOUNDARY) \
+	    $(BOUNDARY_CASES)/slice_missing_port.spef $(BOUNDARY_CASES)/top.spef $(CASE_WORK)/boundary_missing.spef; \
+	expect spef_boundary_units spef_boundary $(BOUNDARY) \
+	    $(BOUNDARY_CASES)/slice_other_units.spef $(BOUNDARY_CASES)/top.spef $(CASE_WORK)/boundary_units.spef; \
+	joined() { \
+	    name=$$1; top=$$2; expected=$$3; \
+	    if $(BOUNDARY) $(BOUNDARY_CASES)/slice.spef $(BOUNDARY_CASES)/$$top \
+	            $(CASE_WORK)/$$name.spef > $(CASE_WORK)/$$name.log 2>&1 \
+	        && cmp -s $(CASE_WORK)/$$name.spef $(BOUNDARY_CASES)/$$expected; then \
+	        passed=$$((passed + 1)); echo "ok    $$name: the two halves form the networks of $$expected"; \
+	    else \
+	        failed=$$((failed + 1)); echo "miss  $$name: output differs from $(BOUNDARY_CASES)/$$expected"; \
+	    fi; \
+	}; \
+	joined spef_boundary_joined top.spef expected.spef; \
+	joined spef_boundary_unread top_unread.spef expected_unread.spef; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Each bad input must make its check print FAIL and exit non-zero

@@ -20,7 +20,10 @@
 # is taken as capacitance to ground, as the timer does without crosstalk
 # analysis. The file is read after the others and replaces both halves.
 #
-# usage: spef_boundary.py SLICE_SPEF TOP_SPEF OUTPUT [SLICE_INSTANCE ...]
+# A slice port that no cell of the slice reads may have no net in the
+# slice's parasitics; the slice's netlist (--slice-netlist) shows which.
+#
+# usage: spef_boundary.py [--slice-netlist V] SLICE_SPEF TOP_SPEF OUTPUT [SLICE_INSTANCE ...]
 
 import re
 import sys
@@ -126,7 +129,7 @@ def own_nodes(net, prefix=""):
     return nodes
 
 
-def join(top_net, slice_nets, instances):
+def join(top_net, slice_nets, instances, unread=frozenset()):
     """One network of the top's net and the slice port nets on it"""
     parts = []          # (net, node renaming function, nodes of the net)
     driver_name = top_net["name"]
@@ -143,7 +146,11 @@ def join(top_net, slice_nets, instances):
             raise ValueError(f"top net {top_net['name']} reaches unknown instance {instance}")
         inner = slice_nets.get(port)
         if inner is None:
-            raise ValueError(f"slice parasitics have no net on port {port}")
+            if port not in unread:
+                raise ValueError(f"slice parasitics have no net on port {port}")
+            # A port that no cell of the slice reads has no wire inside:
+            # the top's half is the whole net
+            inner = {"name": port, "conn": [("*P", port, ["I"])], "cap": [], "res": []}
         junctions[name] = (instance, port, inner)
 
     merged = driver_name
@@ -191,9 +198,26 @@ def join(top_net, slice_nets, instances):
     return merged, conn, caps, resistors
 
 
+def unread_ports(netlist, ports):
+    """The ports that no cell or assignment of the slice's netlist names"""
+    text = Path(netlist).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    unread = set()
+    for port in ports:
+        pattern = r"(?<![\w$\\])\\?" + re.escape(port) + r"(?![\w\[])"
+        if not re.search(pattern, text):
+            unread.add(port)
+    return unread
+
+
 def main(argv):
+    netlist = None
+    if len(argv) > 2 and argv[1] == "--slice-netlist":
+        netlist = argv[2]
+        argv = argv[:1] + argv[3:]
     if len(argv) < 4:
-        print(__doc__ or "usage: spef_boundary.py SLICE_SPEF TOP_SPEF OUTPUT [SLICE_INSTANCE ...]")
+        print("usage: spef_boundary.py [--slice-netlist V] SLICE_SPEF TOP_SPEF OUTPUT [SLICE_INSTANCE ...]")
         return 2
     slice_path, top_path, output = Path(argv[1]), Path(argv[2]), Path(argv[3])
     instances = set(argv[4:]) or {f"u_slice{index}" for index in range(8)}
@@ -222,13 +246,30 @@ def main(argv):
             if kind == "*P":
                 slice_nets[name] = net
 
+    # Slice ports without parasitics are allowed only where the slice's
+    # netlist shows that nothing inside reads them
+    pins = set()
+    for net in top_spef.nets.values():
+        for kind, name, _ in net["conn"]:
+            pin = slice_pin(name) if kind == "*I" else None
+            if pin:
+                pins.add(pin[1])
+    missing = sorted(port for port in pins if port not in slice_nets)
+    unread = set()
+    if missing and netlist:
+        try:
+            unread = unread_ports(netlist, missing)
+        except OSError as error:
+            print(f"FAIL  spef_boundary  {error}")
+            return 1
+
     lines = [line for line in top_spef.header]
     lines.append("")
     count = 0
     seen = set()
     for name in sorted(top_spef.nets):
         try:
-            merged, conn, caps, resistors = join(top_spef.nets[name], slice_nets, instances)
+            merged, conn, caps, resistors = join(top_spef.nets[name], slice_nets, instances, unread)
         except ValueError as error:
             print(f"FAIL  spef_boundary  {error}")
             return 1
@@ -256,6 +297,9 @@ def main(argv):
         return 1
     output.write_text("\n".join(lines) + "\n")
     print(f"spef_boundary: {count} nets joined across the slices' edges into {output}")
+    if unread:
+        print(f"spef_boundary: {len(unread)} slice ports read by no cell of the slice, so with no "
+              f"wire inside: {', '.join(sorted(unread))}")
     return 0
 
 
