@@ -5,7 +5,8 @@
 # ---------------------------------------------------------------------
 
 # With no argument the testbench runs in the four-state simulator and
-# its logs are read. A folder given as the argument is read instead.
+# its logs are read, one for each run of FOUR_STATE_RUNS (tb/runs.txt
+# by default). A folder given as the argument is read instead.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,7 +20,9 @@ if [ $# -gt 0 ]; then
     mapfile -t names < <(find "$logs" -name '*.log' -printf '%f\n' 2>/dev/null | sed 's/\.log$//' | sort)
 else
     logs=${FOUR_STATE_LOGS:?FOUR_STATE_LOGS is not set}
-    mapfile -t names < <(grep -v -e '^\s*$' -e '^#' tb/runs.txt | tr -d '+' | tr ' ' ',')
+    runs_file=${FOUR_STATE_RUNS:-tb/runs.txt}
+    [ -f "$runs_file" ] || { echo "FAIL  four_state  no run list $runs_file"; exit 1; }
+    mapfile -t names < <(grep -v -e '^\s*$' -e '^#' "$runs_file" | tr -d '+' | tr ' ' ',')
 
     # Old logs go first, so a run that writes none can't pass
     for name in "${names[@]}"; do

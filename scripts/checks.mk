@@ -66,17 +66,26 @@ CELL_SOURCES   := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*
 CELL_COPIES    := $(foreach vt,R L SL,$(addprefix $(CELL_MODEL_DIR)/$(vt)_,$(notdir $(CELL_SOURCES))))
 MEMORY_MODELS  := $(abspath $(wildcard models/fake*.v))
 
-$(CELL_MODEL_DIR)/R_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
-	@mkdir -p $(@D)
-	@cp $< $@
+# The netlist simulations switch cells at once, and the kit's flops and
+# latches change their output in the same step as the clock edge that
+# reaches them. A flop on a leaf that the zero-delay tree reaches a few
+# gates later then sampled its neighbour's new value: the eco
+# revision's workload failed on its netlists with copies out of order.
+# Each flop and latch output gets 10 ps (the models' precision), so
+# every clock edge has arrived before any register output moves.
+CELL_Q_DELAY := s/^\(\s*\)buf (\(QN\?\), int_fwire_\(IQN\?\));/\1buf \#0.01 (\2, int_fwire_\3);/
 
-$(CELL_MODEL_DIR)/L_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+$(CELL_MODEL_DIR)/R_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v scripts/checks.mk
 	@mkdir -p $(@D)
-	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+	@sed '$(CELL_Q_DELAY)' $< > $@
 
-$(CELL_MODEL_DIR)/SL_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+$(CELL_MODEL_DIR)/L_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v scripts/checks.mk
 	@mkdir -p $(@D)
-	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g; $(CELL_Q_DELAY)' $< > $@
+
+$(CELL_MODEL_DIR)/SL_%.v: $(PLATFORM_DIR)/verilog/stdcell/%.v scripts/checks.mk
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g; $(CELL_Q_DELAY)' $< > $@
 
 # Netlist of a level's DEF, written afresh on every call.
 # $(1): level, $(2): stage, $(3): LEF files
@@ -155,8 +164,10 @@ check-scan-shift: $(CELL_COPIES) $(filter $(CHECK_DIR)/%,$(SCAN_SLICE_NETLIST) $
 
 FOUR_STATE_RUN_SIM  ?= $(RUN_SIM)
 FOUR_STATE_SIM_LOGS ?= $(RUN_SIM_LOGS)
+FOUR_STATE_RUN_LIST ?= tb/runs.txt
 check-four-state:
-	@FOUR_STATE_RUN="$(FOUR_STATE_RUN_SIM)" FOUR_STATE_LOGS=$(FOUR_STATE_SIM_LOGS) scripts/check_four_state.sh
+	@FOUR_STATE_RUN="$(FOUR_STATE_RUN_SIM)" FOUR_STATE_LOGS=$(FOUR_STATE_SIM_LOGS) \
+	    FOUR_STATE_RUNS=$(FOUR_STATE_RUN_LIST) scripts/check_four_state.sh
 
 # =====================================================================
 # All checks and their bad inputs
@@ -187,6 +198,7 @@ ECO_CHECK_ARGS = CHECK_DIR=$(abspath $(BUILD))/checks-eco \
     SLVT_STAGE=final FLAT_STAGE=final POWER_STAGE=final SCAN_STAGE=final \
     CHECK_SLICE_RESULTS=$(call ECO_CHECK_RESULTS,mqm_slice) CHECK_TOP_RESULTS=$(call ECO_CHECK_RESULTS,mqm_top) \
     RUN_SIM="bash $(ECO_CHECK_SRC)/tools/run_sim.sh" RUN_SIM_LOGS=$(ECO_CHECK_SRC)/build/tb/poppy \
+    FOUR_STATE_RUN_LIST=$(ECO_CHECK_SRC)/tb/runs.txt \
     POWER_BENCH_DIR=$(ECO_CHECK_SRC)/tb
 
 check-project-eco:
