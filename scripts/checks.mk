@@ -141,7 +141,7 @@ check-idle-power: $(CELL_COPIES)
 	POWER_SLICE_SDC=$(abspath constraints/mqm_slice.func.sdc) POWER_TOP_SDC=$(abspath constraints/mqm_top.func.sdc) \
 	POWER_TIMER="$(CHECK_TIMER)" POWER_LAYOUT_TOOL="$(CHECK_LAYOUT)" \
 	POWER_REFERENCE="$(RUN_SIM) +test=workload" POWER_REFERENCE_LOG=$(RUN_SIM_LOGS)/test=workload.log \
-	POWER_SIMULATE="$(GATE_SIM) power_window" POWER_BENCH_DIR=tb \
+	POWER_SIMULATE="$(GATE_SIM) power_window" POWER_BENCH_DIR=$(POWER_BENCH_DIR) \
 	POWER_BENCH_FILES="mqm_model.sv mqm_tb.sv" POWER_PERIOD_NS=1.176 \
 	CELL_MODELS="$(CELL_COPIES) $(MEMORY_MODELS)" \
 	    $(CHECK_PYTHON) scripts/check_idle_power.py
@@ -162,6 +162,7 @@ check-scan-shift: $(CELL_COPIES) $(filter $(CHECK_DIR)/%,$(SCAN_SLICE_NETLIST) $
 	grep -h -E '^(PASS|FAIL)' $(CHECK_DIR)/scan/mqm_slice.log $(CHECK_DIR)/scan/mqm_top.log; \
 	exit $$status
 
+POWER_BENCH_DIR     ?= tb
 FOUR_STATE_RUN_SIM  ?= $(RUN_SIM)
 FOUR_STATE_SIM_LOGS ?= $(RUN_SIM_LOGS)
 FOUR_STATE_RUN_LIST ?= tb/runs.txt

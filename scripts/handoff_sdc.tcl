@@ -32,9 +32,13 @@ write_sdc -no_timestamp $::env(HANDOFF_OUT)
 # The written file must read alone in a fresh design
 set text [read [set file [open $::env(HANDOFF_OUT)]]]
 close $file
-foreach word {source at_mean_arrival /opt/} {
-    if {[string first $word $text] >= 0} {
-        puts "HANDOFF-ERROR $::env(HANDOFF_OUT) still holds '$word'"
+foreach {what pattern} {
+    "a source command"     {(^|\n)\s*source\s}
+    "the helper's procs"   {at_mean_arrival|clock_arrival::}
+    "a path of the machine" {/opt/}
+} {
+    if {[regexp $pattern $text]} {
+        puts "HANDOFF-ERROR $::env(HANDOFF_OUT) still holds $what"
         exit 1
     }
 }
