@@ -18,7 +18,11 @@ ran from changed copies of the committed flow, which their records
 describe. top-32 ran top-33's settings on four threads in place of six
 and gave the same layout figures. slice-12 is the slice of
 ``make signoff`` from a clean checkout of 5d9b1f1, whose DEF and views
-are byte for byte those of slice-11.
+are byte for byte those of slice-11; slice-13 and top-38 are those of
+``make signoff`` from a clean checkout of c80cf4a, byte for byte
+slice-12 and top-37. The ECO rows (``eco2``) are the stages of
+``make eco`` on that base; their overflow is not read, since the
+stages route incrementally.
 
 ========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 Run       Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
@@ -73,6 +77,12 @@ top-34    mqm_top    routed       +42.3     0.0   +10.0         1   0     8,028 
 top-35    mqm_top    routed       +52.0     0.0   +10.0         2   0     8,010   54,472  d0d957b, f742d36
 top-36    mqm_top    routed       +48.0     0.0   +10.1         1   0     8,106   54,905  d0d957b, trial
 top-37    mqm_top    routed       +70.1     0.0   +10.2         0   0     8,170   55,888  d0d957b, dbaf739
+slice-13  mqm_slice  routed       +33.8     0.0    +6.6         0   0     2,990   21,860  d0d957b, c80cf4a
+top-38    mqm_top    routed       +70.1     0.0   +10.2         0   0     8,170   55,888  d0d957b, c80cf4a
+eco2-sa   mqm_slice  ECO A         +6.9     0.0   +11.1        --  0       3,000  21,934  eco, e54fb5c
+eco2-sb   mqm_slice  ECO B        +33.6     0.0   +11.0        --  0       3,011  22,009  eco, e54fb5c
+eco2-ta   mqm_top    ECO A        +52.7     0.0   +10.2        --  0       8,177  55,943  eco, e54fb5c
+eco2-tb   mqm_top    ECO B        +52.7     0.0   +10.1        --  0       8,178  55,958  eco, e54fb5c
 ========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 The records are these:
@@ -122,6 +132,12 @@ The records are these:
   top-35, and why flat hold fails on the inputs.
 - ``eco-1.rst``: ECO A and ECO B as stages on the routed base of both
   levels, their counts, proofs and timing.
+- ``signoff-1-release.rst``: slice-13 and top-38, ``make signoff`` from
+  a clean checkout, SIGNOFF PASS at both levels, and the figures that
+  differ from the README's.
+- ``eco-2.rst``: ECO A and ECO B on the signed-off base (eco2-sa to
+  eco2-tb), the changes to the stages, counts, timing and proofs.
+- ``checks-4-project.rst``: the project's checks on both revisions.
 - ``top-37-closure.rst``: the north strip for the north ports'
   buffers, the slices' clock aligned with the top's registers after
   routing, and flat timing with the nets across the slices' edges

@@ -31,16 +31,16 @@ mqm_top,bench_load_from_ns,2090.93
 mqm_top,bench_load_to_ns,3266.93
 mqm_top,bench_out_per_cycle,3.99
 mqm_top,bench_uc_dequeueable_cycles,5
-mqm_top,cell_area_um2,8691.94
-mqm_top,core_area_um2,18489.4
-mqm_top,die_area_um2,177506
+mqm_top,cell_area_um2,8116.04
+mqm_top,core_area_um2,96966.2
+mqm_top,die_area_um2,183301
 mqm_top,excepted_endpoints,8
 mqm_top,exceptions,8
-mqm_top,hold_slack_ns,0.01491
+mqm_top,hold_slack_ns,0.008869
 mqm_top,max_delays_ns,1.176
 mqm_top,period_ns,1.176
-mqm_top,power_mw,574.509
-mqm_top,setup_slack_ns,0.039097
-mqm_top,synth_cells,39322
+mqm_top,power_mw,576.224
+mqm_top,setup_slack_ns,0.104536
+mqm_top,synth_cells,39193
 mqm_top,timed_endpoints,41570
-mqm_top,wire_length_um,710238
+mqm_top,wire_length_um,775202

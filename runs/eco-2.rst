@@ -1,0 +1,66 @@
+=====================================================================
+eco-2: ECO A and ECO B on the signed-off base
+=====================================================================
+
+eco-1 ran the stages on slice-12 and top-35. eco-2 runs them, changed
+as below, on the base that ``make signoff`` signed off from a clean
+checkout (slice-13 and top-38, run record signoff-1), whose layouts are
+byte for byte those of slice-12 and top-37. ``make eco`` ran at
+``e54fb5c`` in ``build/eco``.
+
+1. Changes to the stages
+========================
+
+- **Inputs first read by the patch.** ECO A's logic reads ``pipe_id``,
+  ``slice_id`` and ``spare_in[0]``, which no cell of the base slice
+  reads. The stage had joined the new cells to the port nets, and the
+  eco slice's sign-off run failed the electrical check on them, since
+  sign-off wants a buffer at every port that switches. Each such port
+  now gets a buffer beside its pin that takes all of its loads: six in
+  ECO A.
+- **Hold repaired once, on the extracted routed layout.** The stage
+  repaired hold on estimated wires, only below zero and aimed past it.
+  That left the top's ECO A at -5.7 ps at FF in eco-1; in a first run of
+  eco-2 one endpoint of the top's ECO B at -1.2 ps took 3,105 buffers
+  and 1,008 resized cells, and ECO B added or moved 3,709 instances
+  against a limit of 1,118. Hold is now repaired only after the ECO's
+  route, by the level's routed hold step (``flow/common/route_hold.tcl``,
+  which the slice's ECO takes too), at ends under the 10 ps margin and
+  only up to it. The top's clock step does not run, since the tree is
+  frozen.
+- **Views at both levels.** Each stage now writes its level's views,
+  which the hand-off takes for the eco revision.
+
+2. Counts and timing
+====================
+
+Counts are those of ``scripts/eco_count.py`` against the base, filler
+and decap aside. Timing is the flow's final report on the extracted
+layout.
+
+======================  ==========  ==========  ==========  ==========
+Figure                  Slice A     Slice B     Top A       Top B
+======================  ==========  ==========  ==========  ==========
+Flops added             11          11          0           0
+Cells added             138         116         55          15
+Cells removed           64          41          0           0
+Cells resized           3           51          61          13
+Cells moved             0           1           4           0
+Added and moved         138 / 437   117 / 437   59 / 1,118  15 / 1,118
+Hold buffers after      4           4           2           3
+route
+Setup WNS, slow         +6.9 ps     +33.6 ps    +52.7 ps    +52.7 ps
+Hold WNS, fast          +11.1 ps    +11.0 ps    +10.2 ps    +10.1 ps
+Router markers          0           0           0           0
+Equivalence             EQUIVALENT  EQUIVALENT  EQUIVALENT  EQUIVALENT
+======================  ==========  ==========  ==========  ==========
+
+The top's RTL is the same in both revisions, so its stages copy no
+logic: they repair the paths that the slice's new views change, and
+hold on the routed layout. The slice's ECO A keeps the thinnest setup
+margin of the four, +6.9 ps in the flow's timing; its worst path runs
+from ``u_walker.candidate_valid`` to ``u_lookup.spare_count``.
+
+The four proofs are in ``tools/logs/eco_equivalence.txt``. Scan shift
+runs through the changed chains of both levels in both stages
+(``make eco``, steps eco-scan-a and eco-scan-b).
