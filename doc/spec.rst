@@ -151,7 +151,9 @@ write addresses, which the configuration core never reads. The flat
 synthesis removes them, but at a kept border they drive a port. Both
 syntheses read the provisional slice views. With the eight slice
 instances the flat synthesis reports 39,005 cells, 317 below the
-39,322 of top-12, whose synthesis read the routed slice's views.
+39,322 of top-12, whose synthesis read the routed slice's views. The
+synthesis of the clean sign-off run (record signoff-1), on slice-12's
+views and the constraints of ``c80cf4a``, gives 39,193.
 
 The slice's modules are given in the next table. The ``mqm_clock_gate``
 instances (70) are counted in the modules that hold them, and
@@ -938,6 +940,16 @@ Synthesis of the whole slice gives 3,614 registers in the base, 3,625
 with ECO A and 3,636 with both changes. Its cell count (15,438, 15,477
 and 15,387) moves more with the restructuring of the rest of the slice
 than with the changes, so the unit figures are the ones to use.
+
+On the layouts, the stages of run record eco-2 add or move 138 (ECO A)
+and 117 (ECO B) of the slice's 21,871 instances, against a limit of
+437, and 59 and 15 of the top's 55,896, against 1,118. The top's stages
+copy no logic, since its RTL is the same in both revisions; they
+repair the paths that the slice's new views change. ECO A reads
+``pipe_id``, ``slice_id`` and ``spare_in[0]``, which no cell of the base
+slice reads, so its stage puts a buffer beside each of those pins, as
+every switching port has. Each stage repairs hold once, on its
+extracted routed layout, to the 10 ps margin of section 7.
 
 10.2 ECO A, source-port pruning (revision eco)
 ----------------------------------------------

@@ -46,8 +46,8 @@ whose figures the file held, and three differences are findings:
   specification's size by unit give 39,322.** The top's synthesis ran
   again because its constraints file changed (the input hold margin of
   the flow, which only acts after the tree); its netlist changed with
-  it. The size by unit in the specification still gives the earlier
-  synthesis.
+  it. The specification's size by unit (section 1.3.1) now names both
+  figures; its table by unit is of the earlier synthesis.
 - **The top's static drop: 0.83%, where top-35's run read 0.15%.**
   top-15 read 0.83% on the same grid. The sign-off command's drop of
   top-35 is not explained; top-38's agrees with top-15's.
