@@ -209,17 +209,16 @@ given in the next table.
 ==============  =====  ==========================  ================================
 Level           Share  At 0.63 V                   Measured (run)
 ==============  =====  ==========================  ================================
-``mqm_slice``   1.5%   9.45 mV                     0.634% on both rails (slice-10)
-``mqm_top``     1.5%   9.45 mV                     0.855% VDD, 0.848% VSS (top-12),
-                                                   0.83% (top-15)
-Both levels     3%     18.9 mV                     1.49% on VDD, the sum of
-                                                   top-12 and slice-10
+``mqm_slice``   1.5%   9.45 mV                     0.78% (slice-13)
+``mqm_top``     1.5%   9.45 mV                     0.80% VDD, 0.83% VSS (top-38)
+Both levels     3%     18.9 mV                     1.61% on VSS, the sum of
+                                                   top-38 and slice-13
 ==============  =====  ==========================  ================================
 
 The top's drop is set by the slices' current on the M7 straps, which
 the 5.4 um pitch brought from 1.59% to 0.85% (run record top-6,
-section 4). The workload power at sign-off was 574.5 mW, of which
-557.9 mW is in the eight slices (top-12). Each memory is counted at
+section 4). The workload power at sign-off was 576.2 mW, of which
+558.0 mW is in the eight slices (top-38). Each memory is counted at
 2 mW above its Liberty power, and these figures are estimates because
 the memories have a typical view only.
 
@@ -253,10 +252,11 @@ or loads an output more heavily must buffer next to the pin. Every
 clock carries 35 ps of setup and 8 ps of hold uncertainty, with derates
 of 0.95 early and 1.05 late, and 10% on the memories.
 
-At sign-off the top met setup with +39.1 ps at the slow corner and
-hold with +22.4 ps at the fast corner in the ``func`` mode, and +14.9
-ps in the ``shift`` mode (top-12). The flow's own timing of top-33 read
-+56.3 ps setup and +10.0 ps hold.
+At sign-off the top met setup with +104.5 ps at the slow corner and
+hold with +8.9 ps at the fast corner, in both modes (top-38). Flat
+across both levels, setup has +65.5 ps and hold +8.9 ps in the ``func``
+mode and +15.7 ps in the ``shift`` mode (checks-4). The flow's own
+timing of top-37 read +70.1 ps setup and +10.2 ps hold.
 
 8. Hand-off views
 =================
