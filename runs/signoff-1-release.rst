@@ -66,3 +66,21 @@ of the slice, since no cell of the base slice reads it. The script now
 takes those ports from the slice's netlist (``ad3e9e3``), and
 ``make check-project`` ran again in the same clone on the same sign-off
 runs; its results are in record checks-4.
+
+4. Margins entering the ECOs
+============================
+
+=============================  ==============  ==============
+Margin at sign-off             slice-13        top-38
+=============================  ==============  ==============
+setup, SS                      +46.9 ps        +104.5 ps
+hold, FF                       +4.9 ps         +8.9 ps
+static drop against 1.5%       0.72 points     0.67 points
+=============================  ==============  ==============
+
+Flat across both levels (record checks-4), the latest register is
+62.7 ps inside the 595 ps insertion limit and the skew 59.5 ps inside
+its 100 ps.
+
+The slice's hold is the thinnest of these. The ECO stages repair hold
+on their own routed layouts to the 10 ps margin (record eco-2).
