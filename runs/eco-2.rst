@@ -64,3 +64,37 @@ from ``u_walker.candidate_valid`` to ``u_lookup.spare_count``.
 The four proofs are in ``tools/logs/eco_equivalence.txt``. Scan shift
 runs through the changed chains of both levels in both stages
 (``make eco``, steps eco-scan-a and eco-scan-b).
+
+3. Sign-off of the eco revision
+===============================
+
+Each level of the eco revision ran the whole sign-off command with
+``--record`` on ECO B's layout (``signoff/mqm_slice_eco.toml``,
+``signoff/mqm_top_eco.toml``), with [frozen] against the base's routed
+database. These runs are named slice-eco-1 and top-eco-1 in the
+README. A first run of each without ``--record`` failed only the
+record check, since ``runs/signoff.csv`` had no row for the revision;
+the top's first run was also stopped by the machine running out of
+memory while four other jobs ran beside it.
+
+The slice::
+
+    SIGNOFF PASS mqm_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +47.5 ps, hold +10.7 ps, drop 0.78%, 19,213 placed cells,
+252 cells added and 1 moved against the base (goals of 437 each), no
+DRC violation, coverage 99.5% of lines and 98.5% of branches, and
+mutants caught 93.3% and 95.0%.
+
+The top::
+
+    SIGNOFF PASS mqm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +66.7 ps, hold +8.6 ps, drop 0.83%, 54,097 placed cells, 70
+cells added and 4 moved against the base (goals of 1,100), no DRC
+violation, coverage 99.8% of lines and 99.2% of branches, and mutants
+caught 96.7% and 95.0%. Its levels check read the slice's eco run
+above. Both runs' figures are in ``runs/signoff.csv``.
+
+The project's checks on both levels of the eco revision are in record
+checks-4.

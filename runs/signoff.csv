@@ -21,6 +21,28 @@ mqm_slice,setup_slack_ns,0.046884
 mqm_slice,synth_cells,15427
 mqm_slice,timed_endpoints,16684
 mqm_slice,wire_length_um,166403
+mqm_slice_eco,bench_appends_per_cycle,7.93
+mqm_slice_eco,bench_cycles,5962
+mqm_slice_eco,bench_deq_answer_cycles,7
+mqm_slice_eco,bench_idle_from_ns,6540.91
+mqm_slice_eco,bench_idle_to_ns,7011.31
+mqm_slice_eco,bench_in_per_cycle,4
+mqm_slice_eco,bench_load_from_ns,2090.93
+mqm_slice_eco,bench_load_to_ns,3266.93
+mqm_slice_eco,bench_out_per_cycle,3.99
+mqm_slice_eco,bench_uc_dequeueable_cycles,5
+mqm_slice_eco,cell_area_um2,2929.02
+mqm_slice_eco,core_area_um2,16593.6
+mqm_slice_eco,die_area_um2,17179.8
+mqm_slice_eco,excepted_endpoints,0
+mqm_slice_eco,exceptions,4
+mqm_slice_eco,hold_slack_ns,0.010692
+mqm_slice_eco,period_ns,1.176
+mqm_slice_eco,power_mw,69.9052
+mqm_slice_eco,setup_slack_ns,0.047471
+mqm_slice_eco,synth_cells,15376
+mqm_slice_eco,timed_endpoints,16790
+mqm_slice_eco,wire_length_um,175207
 mqm_top,bench_appends_per_cycle,8
 mqm_top,bench_cycles,5954
 mqm_top,bench_deq_answer_cycles,7
@@ -44,3 +66,26 @@ mqm_top,setup_slack_ns,0.104536
 mqm_top,synth_cells,39193
 mqm_top,timed_endpoints,41570
 mqm_top,wire_length_um,775202
+mqm_top_eco,bench_appends_per_cycle,7.93
+mqm_top_eco,bench_cycles,5962
+mqm_top_eco,bench_deq_answer_cycles,7
+mqm_top_eco,bench_idle_from_ns,6540.91
+mqm_top_eco,bench_idle_to_ns,7011.31
+mqm_top_eco,bench_in_per_cycle,4
+mqm_top_eco,bench_load_from_ns,2090.93
+mqm_top_eco,bench_load_to_ns,3266.93
+mqm_top_eco,bench_out_per_cycle,3.99
+mqm_top_eco,bench_uc_dequeueable_cycles,5
+mqm_top_eco,cell_area_um2,8123.49
+mqm_top_eco,core_area_um2,96966.2
+mqm_top_eco,die_area_um2,183301
+mqm_top_eco,excepted_endpoints,8
+mqm_top_eco,exceptions,8
+mqm_top_eco,hold_slack_ns,0.00857
+mqm_top_eco,max_delays_ns,1.176
+mqm_top_eco,period_ns,1.176
+mqm_top_eco,power_mw,577.483
+mqm_top_eco,setup_slack_ns,0.066748
+mqm_top_eco,synth_cells,39193
+mqm_top_eco,timed_endpoints,41618
+mqm_top_eco,wire_length_um,775761
