@@ -98,3 +98,15 @@ above. Both runs' figures are in ``runs/signoff.csv``.
 
 The project's checks on both levels of the eco revision are in record
 checks-4.
+
+4. Release runs
+===============
+
+``signoff run --release`` ran on the slice of both revisions after
+both revisions had signed off (``signoff/mqm_slice.toml`` and
+``signoff/mqm_slice_eco.toml``)::
+
+    SIGNOFF PASS mqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mqm_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release runs of the top of either revision have not been run.
