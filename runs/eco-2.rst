@@ -102,11 +102,41 @@ checks-4.
 4. Release runs
 ===============
 
-``signoff run --release`` ran on the slice of both revisions after
-both revisions had signed off (``signoff/mqm_slice.toml`` and
-``signoff/mqm_slice_eco.toml``)::
+``signoff run --release`` ran on each level of both revisions after
+both revisions had signed off, with the sources, constraints and
+configurations of ``8436119``. The slice's runs came first::
 
     SIGNOFF PASS mqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mqm_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release runs of the top of either revision have not been run.
+The first release run of the base top failed two checks::
+
+    FAIL  levels       0 of 1 items passed
+            fail mqm_slice: no run of its own has judged this GDS
+    FAIL  record       24 of 25 items passed
+            fail power_mw: 18.186, recorded as 576.22 (within 11.5)
+    SIGNOFF FAIL mqm_top (not signed off): 28 passed; failed: levels, record
+
+Both have one cause. The top's levels check reads the slice's whole
+run in ``build/signoff-slice-full``, and that run had judged an
+earlier GDS file of the slice; its DEF and every other input were the
+ones in the build folder. Without a run of its own on the GDS, each
+slice counted with no power at the top, which took the total from
+576.2 mW to 18.2 mW and failed the record check. The slice's whole
+sign-off ran again into ``build/signoff-slice-full`` on the current
+GDS (SIGNOFF PASS mqm_slice: 29 passed), and the top's release run was
+repeated. The two top runs::
+
+    SIGNOFF PASS mqm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mqm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check passes in both, so their figures agree with
+``runs/signoff.csv``: the base top at setup +104.5 ps, hold +8.9 ps and
+576.2 mW, the eco top at setup +66.7 ps, hold +8.6 ps and 577.5 mW.
+Each DRC run drew 370 of the die's 1,848 windows, as the sign-off runs
+do. The eco top's release run took 116 minutes at eight threads and
+the base top's repeated run 131 minutes at seven; the second started
+while the first had 40 minutes left, and the two together had 28.9 GB
+in use at the peak.
+
+Release 1.0 is declared on these four runs.

@@ -136,7 +136,8 @@ The records are these:
   a clean checkout, SIGNOFF PASS at both levels, and the figures that
   differ from the README's.
 - ``eco-2.rst``: ECO A and ECO B on the signed-off base (eco2-sa to
-  eco2-tb), the changes to the stages, counts, timing and proofs.
+  eco2-tb), the changes to the stages, counts, timing and proofs, the
+  sign-off of the eco revision and the release runs of both revisions.
 - ``checks-4-project.rst``: the project's checks on both revisions.
 - ``top-37-closure.rst``: the north strip for the north ports'
   buffers, the slices' clock aligned with the top's registers after
