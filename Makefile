@@ -22,7 +22,7 @@ REPORTS   := $(ORFS_DIR)/reports/asap7/$(DESIGN_NICKNAME)/base
 LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN_NICKNAME)/base
 STAMPS    := $(LEVEL_DIR)/stamps
 
-.PHONY: all synth floorplan place report views clean help handoff signoff signoff-eco eco-sources ci-eco \
+.PHONY: all synth floorplan place report views clean help handoff signoff signoff-base signoff-eco eco-sources ci-eco \
         check-flow check-floorplan check-floorplan-cases equivalence \
         ci ci-function ci-unit ci-flow ci-flow-cases ci-floorplan ci-equiv ci-early
 .DEFAULT_GOAL := help
@@ -31,7 +31,8 @@ help:
 	@echo "make synth|floorplan|place|report|cts|grt|route|final|views LEVEL=mqm_slice|mqm_top [THREADS=n]"
 	@echo "make all                    every result of both levels, with the slice's views"
 	@echo "make handoff                hand-off views of both levels in build/handoff (not CI)"
-	@echo "make signoff                both levels to GDS, the sign-off run of each and the project checks (not CI)"
+	@echo "make signoff                signoff-base, then signoff-eco and the project checks on it (not CI)"
+	@echo "make signoff-base           both levels to GDS, the sign-off run of each and the project checks (not CI)"
 	@echo "make signoff-eco            ECO A and ECO B on both levels' routed base, and their sign-off runs (not CI)"
 	@echo "make check-flow             constraint, placement and supply checks of a level"
 	@echo "make equivalence            last netlist of a level against its RTL"
@@ -425,6 +426,14 @@ all:
 # Sign-off
 # =====================================================================
 
+# Both revisions: the base, then the eco revision on its routed
+# layouts, then the project's checks on the eco revision. Each part
+# stops the rest when it fails.
+signoff:
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory check-project-eco
+
 # Both levels to GDS, a whole sign-off run of each, then the project
 # checks on those runs. The slice runs first, since the top's levels
 # check reads its run. A whole run needs up to 36 GB, so the two never
@@ -435,7 +444,7 @@ SIGNOFF_FLAGS   ?=
 SIGNOFF_SLICE   := build/signoff-slice-full
 SIGNOFF_TOP     := build/signoff-top-full
 
-signoff:
+signoff-base:
 	$(SUBMAKE) LEVEL=mqm_slice THREADS=$(SIGNOFF_THREADS) final views
 	$(SUBMAKE) LEVEL=mqm_top THREADS=$(SIGNOFF_THREADS) final
 	@signoff run signoff/mqm_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_SLICE); slice=$$?; \

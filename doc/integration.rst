@@ -11,8 +11,9 @@ Every output is driven from a register, and the behaviour at the ports
 is given in the interface specification.
 
 Layout figures are those of top-38 on slice-13, the layouts of
-``make signoff`` from a clean checkout (run record signoff-1), whose
-layouts are byte for byte those of top-37 and slice-12. Figures taken
+``make signoff-base`` (then named ``make signoff``) from a clean
+checkout (run record signoff-1), whose layouts are byte for byte those
+of top-37 and slice-12. Figures taken
 from earlier runs name them.
 
 1. Instantiation
