@@ -924,6 +924,8 @@ module mqm_tb;
   int      axi_outstanding = 4;
   int      axi_ready_rate  = 100;
   int      axi_skew_rate   = 0;
+  int      axi_limit       = 20000;
+  bit      axi_every_edge  = 1'b0;
   longint  axi_writes_done = 0;
   longint  axi_reads_done  = 0;
 
@@ -984,7 +986,15 @@ module mqm_tb;
       return;
     end
     if (axi_rise < 0 || cyc < axi_rise + 2) return;
-    if (s_phase === 1'b1) axi_edge();
+
+    // With test_mode high every core_clk edge is an axi_clk edge, which
+    // the phase rule of the chip integration notes (section 3.2) does
+    // not cover, so the inputs change and the handshakes are taken in
+    // every cycle.
+    if (axi_every_edge) begin
+      axi_drive();
+      axi_edge();
+    end else if (s_phase === 1'b1) axi_edge();
     else axi_drive();
   endfunction
 
@@ -1133,8 +1143,8 @@ module mqm_tb;
     longint start = cyc;
     while (!it.done) begin
       step(1);
-      if (cyc - start > 20000) begin
-        fail($sformatf("AXI access to %05h never completed", it.addr));
+      if (cyc - start > axi_limit) begin
+        fail($sformatf("AXI access to %05h never completed (%0d cycles)", it.addr, axi_limit));
         finish_bench();
       end
     end
@@ -1144,8 +1154,9 @@ module mqm_tb;
     longint start = cyc;
     while (wr_queue.size() > 0 || rd_queue.size() > 0) begin
       step(1);
-      if (cyc - start > 400000) begin
-        fail("AXI accesses never completed");
+      if (cyc - start > 20 * axi_limit) begin
+        fail($sformatf("AXI accesses never completed (%0d cycles, %0d writes and %0d reads open)",
+                       20 * axi_limit, wr_queue.size(), rd_queue.size()));
         finish_bench();
       end
     end
@@ -1351,7 +1362,7 @@ module mqm_tb;
     end
   endtask
 
-  task automatic start_up();
+  task automatic reset_sequence();
     want_rst_n     = 1'b0;
     want_axi_rst_n = 1'b0;
     step(8);
@@ -1359,6 +1370,10 @@ module mqm_tb;
     step(6);
     want_rst_n = 1'b1;
     wait_core_ready();
+  endtask
+
+  task automatic start_up();
+    reset_sequence();
     learn_free_nodes();
   endtask
 
@@ -1518,6 +1533,10 @@ module mqm_tb;
       "fields":       test_fields();
       "registers":    test_registers();
       "random":       test_random();
+      "test_mode_dequeue": test_mode_dequeue();
+      "test_mode_unicast": test_mode_unicast();
+      "test_mode_axi":     test_mode_axi();
+      "test_mode_groups":  test_mode_groups();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

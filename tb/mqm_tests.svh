@@ -1392,3 +1392,339 @@
     end
     quiesce("random");
   endtask
+
+  // =====================================================================
+  // Test mode from power-up
+  // =====================================================================
+
+  // test_mode high and scan_en low from the first edge, through the
+  // start-up sequence. The AXI master takes every core_clk edge as an
+  // axi_clk edge, and the axi_phase checks stay off for the whole run.
+  // An access to the idle block that takes 200 cycles has hung.
+  task automatic start_up_test_mode(bit learn_nodes);
+    test_mode       = 1'b1;
+    scan_en         = 1'b0;
+    test_mode_until = 64'h7FFF_FFFF_FFFF;
+    axi_every_edge  = 1'b1;
+    axi_limit       = 200;
+    reset_sequence();
+    if (learn_nodes) learn_free_nodes();
+  endtask
+
+  // drain without register reads, for runs that judge the core alone
+  task automatic settle_core(string label);
+    drain(4000);
+    step(24);
+    model.check_drained();
+    if (s_adm_ready !== 4'hF || s_deq_ready !== 4'hF) fail($sformatf("%s: ready low in a quiet block", label));
+  endtask
+
+  task automatic expect_scoreboard(string label, string what, longint count, longint expected = -1);
+    if (count <= 0) fail($sformatf("%s: no %s compared", label, what));
+    else if (expected >= 0 && count != expected) fail($sformatf("%s: %0d %s, expected %0d", label, count, what, expected));
+  endtask
+
+  // Four requests in one cycle, one a lane, each lane with its own tag.
+  // The slice takes one a cycle, so the last is answered three cycles
+  // after the first, at most ten cycles after the request.
+  task automatic dequeue_four(int queues [4], int first_tag);
+    deq_bundle_t d = '0;
+    deq_request  asked [4];
+    longint      accepted;
+
+    d.valid = 4'hF;
+    for (int lane = 0; lane < 4; lane++) begin
+      d.queue[8 * lane +: 8] = 8'(queues[lane]);
+      next_tag[lane] = (first_tag + 5 * lane) % 16;
+    end
+    deq_script.push_back(d);
+    wait_scripts();
+    accepted = last_deq_accept;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (model.requests[queues[lane]][i]) begin
+        deq_request r = model.requests[queues[lane]][i];
+        if (r.lane == lane && r.accepted == accepted) asked[lane] = r;
+      end
+      if (asked[lane] == null) begin
+        fail($sformatf("bench: request of lane %0d to queue %0d not accepted in one cycle", lane, queues[lane]));
+        return;
+      end
+    end
+
+    step(12);
+    for (int lane = 0; lane < 4; lane++) begin
+      deq_request r = asked[lane];
+      if (!r.answered) begin
+        fail($sformatf("request of lane %0d tag %0d to queue %0d not answered", lane, r.tag, r.queue));
+      end else if (r.answered_at - r.accepted > 10) begin
+        fail($sformatf("request of lane %0d tag %0d to queue %0d answered after %0d cycles", lane, r.tag, r.queue,
+                       r.answered_at - r.accepted));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Four dequeues to one slice in one cycle
+  // ---------------------------------------------------------------------
+
+  task automatic test_mode_dequeue();
+    longint out_start;
+    int     requests = 0;
+
+    start_up_test_mode(1'b0);
+    out_start = count_out;
+
+    // empty queues, four ports and classes of every slice
+    for (int s = 0; s < SLICES; s++) begin
+      int queues [4];
+      for (int lane = 0; lane < 4; lane++) queues[lane] = 32 * s + 8 * lane + (3 + 2 * lane + s) % 8;
+      dequeue_four(queues, s);
+      requests += 4;
+    end
+    if (model.stat_empty != requests) fail($sformatf("%0d empty responses for %0d requests to empty queues",
+                                                      model.stat_empty, requests));
+
+    // three unicasts in each of four queues, then four rounds of dequeues
+    for (int s = 1; s < SLICES; s += 4) begin
+      int queues [4];
+      for (int lane = 0; lane < 4; lane++) queues[lane] = 32 * s + 8 * (3 - lane) + (1 + 3 * lane) % 8;
+      for (int k = 0; k < 3; k++) begin
+        for (int lane = 0; lane < 4; lane++) adm_script.push_back(bundle1(lane, uc_for_queue(queues[lane])));
+        wait_scripts();
+        step(8);
+      end
+      for (int k = 0; k < 4; k++) begin
+        dequeue_four(queues, 7 * k + s);
+        requests += 4;
+      end
+    end
+
+    settle_core("test_mode_dequeue");
+    expect_scoreboard("test_mode_dequeue", "responses", count_out - out_start, requests);
+    expect_scoreboard("test_mode_dequeue", "responses at t+7", exact_deq_checks);
+    expect_scoreboard("test_mode_dequeue", "unicasts returned", model.stat_responses - model.stat_empty, 24);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Unicast bursts to one or two queues of a slice
+  // ---------------------------------------------------------------------
+
+  // one request a cycle, so that the dequeue route sees no lane conflict
+  task automatic dequeue_each(int q, int count);
+    for (int k = 0; k < count; k++) deq_script.push_back(deq1(k % 4, q));
+    wait_scripts();
+    step(12);
+    if (model.stored(q) != 0) fail($sformatf("queue %0d still holds %0d nodes after %0d dequeues", q, model.stored(q), count));
+  endtask
+
+  task automatic test_mode_unicast();
+    longint in_start;
+    int     sent = 0;
+
+    start_up_test_mode(1'b0);
+    in_start = count_in;
+
+    // Queues away from local queue 0, whose events and nodes would
+    // show traffic that no descriptor asked for.
+    for (int s = 2; s < SLICES; s += 4) begin
+      int one = 32 * s + 8 * 2 + 5;
+      int two = 32 * s + 8 * 1 + 6;
+      adm_bundle_t b = '0;
+
+      // one alone, whose event is due four cycles after it
+      step(UC_QUIET + 8);
+      adm_script.push_back(bundle1(3, uc_for_queue(one)));
+      wait_scripts();
+      step(12);
+      sent++;
+
+      // four a cycle to one queue
+      b.valid = 4'hF;
+      for (int k = 0; k < 5; k++) begin
+        for (int lane = 0; lane < 4; lane++) b.desc[64 * lane +: 64] = uc_for_queue(one);
+        adm_script.push_back(b);
+      end
+      wait_scripts();
+      step(12);
+      sent += 20;
+
+      // two a cycle to each of two queues
+      for (int k = 0; k < 5; k++) begin
+        for (int lane = 0; lane < 4; lane++) b.desc[64 * lane +: 64] = uc_for_queue(lane < 2 ? one : two);
+        adm_script.push_back(b);
+      end
+      wait_scripts();
+      step(12);
+      sent += 20;
+
+      // three, two and one a cycle, lanes and queues interleaved
+      for (int k = 0; k < 6; k++) begin
+        b = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane < 3 - k % 3) begin
+            b.valid[(lane + k) % 4] = 1'b1;
+            b.desc[64 * ((lane + k) % 4) +: 64] = uc_for_queue((lane + k) % 2 == 0 ? one : two);
+            sent++;
+          end
+        end
+        adm_script.push_back(b);
+      end
+      wait_scripts();
+      step(12);
+
+      dequeue_each(one, model.stored(one));
+      dequeue_each(two, model.stored(two));
+      dequeue_each(32 * s, 2);
+    end
+
+    settle_core("test_mode_unicast");
+    expect_scoreboard("test_mode_unicast", "unicasts admitted", count_in - in_start, sent);
+    expect_scoreboard("test_mode_unicast", "unicasts returned", model.stat_responses - model.stat_empty, sent);
+    expect_scoreboard("test_mode_unicast", "events at t+4", exact_uc_checks);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register accesses
+  // ---------------------------------------------------------------------
+
+  task automatic test_mode_axi();
+    axi_item it;
+    longint  reads_start;
+    longint  writes_start;
+    int      reads  = 0;
+    int      writes = 0;
+
+    start_up_test_mode(1'b0);
+    reads_start  = axi_reads_done;
+    writes_start = axi_writes_done;
+
+    // ID alone, first after start-up
+    it = axi_push(1'b0, 18'h00000, 0, 0, CHECK_VALUE, ID_VALUE);
+    axi_wait(it);
+    reads++;
+
+    // top registers and every slice's counters
+    learn_free_nodes();
+    check_reg(18'h00004);
+    check_reg(18'h00008);
+    check_reg(18'h0000C);
+    for (int s = 0; s < SLICES; s++) begin
+      check_reg(slice_base(s) + 18'h3004);
+      check_reg(slice_base(s) + 18'h3008);
+    end
+    expect_reg(18'h00010, 32'h0);
+    expect_reg(slice_base(3) + 18'h3800, 32'h0);
+    axi_wait_all();
+    reads += SLICES + 3 + 2 * SLICES + 2;
+
+    // heads and replica words, with byte strobes
+    for (int s = 0; s < SLICES; s++) begin
+      int        g    = 40 + 7 * s;
+      bit [17:0] word = slice_base(s) + 18'h2000 + 18'(4 * (300 + s));
+      write_reg(slice_base(s) + 18'(4 * g), {16'hFFFF, 5'(s + 1), 11'(600 + s)});
+      write_reg(slice_base(s) + 18'(4 * g), 32'h0000_00C3, 4'b0001);
+      check_reg(slice_base(s) + 18'(4 * g));
+      write_reg(word, {8'(s), 8'hA5, 16'h5A0F});
+      write_reg(word, 32'h1122_3344, 4'b0110);
+      check_reg(word);
+      check_reg(slice_base(s) + 18'(4 * (g + 1)));
+      writes += 4;
+      reads  += 3;
+    end
+    axi_wait_all();
+
+    // a read and a write in one cycle, then back-pressure on both responses
+    void'(axi_push(1'b1, slice_base(6) + 18'(4 * 900), 32'h0000_0ABC, 4'hF, CHECK_MODEL, 0));
+    check_reg(slice_base(1) + 18'(4 * 900));
+    axi_wait_all();
+    writes++;
+    reads++;
+    axi_ready_rate = 40;
+    for (int i = 0; i < 16; i++) begin
+      bit [31:0] data = rand32();
+      void'(axi_push(1'b1, slice_base(i % SLICES) + 18'(4 * (910 + i)), data, 4'b0011, CHECK_MODEL, 0));
+      writes++;
+      if (i % 4 == 0) begin
+        check_reg(18'h00004);
+        reads++;
+      end
+    end
+    axi_wait_all();
+    for (int i = 0; i < 16; i++) check_reg(slice_base(i % SLICES) + 18'(4 * (910 + i)));
+    reads += 16;
+    axi_wait_all();
+    axi_ready_rate = 100;
+
+    expect_scoreboard("test_mode_axi", "reads", axi_reads_done - reads_start, reads);
+    expect_scoreboard("test_mode_axi", "writes", axi_writes_done - writes_start, writes);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A multicast group programmed and walked
+  // ---------------------------------------------------------------------
+
+  // A multicast from a port of pipe 0, which no replica of this pipe
+  // names, so that the eco revision prunes no copy and both revisions
+  // expect the same count
+  function automatic bit [63:0] foreign_mc(int group, int tag);
+    bit [63:0] d = random_mc(group, tag);
+    d[48:42] = 7'd5;
+    return d;
+  endfunction
+
+  task automatic test_mode_groups();
+    int counts [SLICES] = '{1, 3, 0, 2, 5, 1, 4, 2};
+    int sent = 0;
+
+    start_up_test_mode(1'b1);
+    for (int s = 0; s < SLICES; s++) begin
+      bit [7:0] recs [$];
+      for (int i = 0; i < counts[s]; i++) recs.push_back(record((i + s) % 4, (5 * i + 3 * s) % 64));
+      program_list(s, 12, 30, recs);
+    end
+    program_uniform(13, 50, 2);
+    axi_wait_all();
+    for (int s = 0; s < SLICES; s++) begin
+      check_reg(slice_base(s) + 18'(4 * 12));
+      check_reg(slice_base(s) + 18'(4 * 13));
+      if (counts[s] > 0) check_reg(slice_base(s) + 18'h2000 + 18'(4 * 15));
+      check_reg(slice_base(s) + 18'h2000 + 18'(4 * 25));
+    end
+    axi_wait_all();
+
+    // one multicast at a time to each group
+    for (int g = 12; g <= 13; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        longint target = count_in + 1;
+        adm_script.push_back(bundle1((g + k) % 4, foreign_mc(g, 10 * g + k)));
+        wait_admitted(target);
+        sent++;
+        step(60);
+      end
+    end
+    settle_core("test_mode_groups");
+
+    // four a cycle, both groups, then dequeued as the events come
+    for (int k = 0; k < 3; k++) begin
+      adm_bundle_t b = '0;
+      b.valid = 4'hF;
+      for (int lane = 0; lane < 4; lane++) b.desc[64 * lane +: 64] = foreign_mc(12 + lane % 2, 100 + 4 * k + lane);
+      adm_script.push_back(b);
+      sent += 4;
+    end
+    wait_scripts();
+    step(40);
+    settle_core("test_mode_groups");
+
+    check_reg(18'h0000C);
+    check_reg(18'h00008);
+    for (int s = 0; s < SLICES; s++) begin
+      check_reg(slice_base(s) + 18'h3000);
+      check_reg(slice_base(s) + 18'h3004);
+    end
+    axi_wait_all();
+
+    expect_scoreboard("test_mode_groups", "multicasts admitted", model.stat_mc_admitted, sent);
+    expect_scoreboard("test_mode_groups", "releases", count_rel, sent);
+    expect_scoreboard("test_mode_groups", "copies", model.stat_copies, sent / 2 * (18 + 16));
+  endtask

@@ -637,7 +637,7 @@ index 6b0f866..a18c782 100644
        if (addr >= 18'h10000 && addr < 18'h30000 && addr[13:12] == 2'b10) begin
          int s = (addr - 18'h10000) >> 14;
 diff --git a/tb/mqm_tb.sv b/tb/mqm_tb.sv
-index 116c257..2ee4af4 100644
+index a3bc090..38e91ef 100644
 --- a/tb/mqm_tb.sv
 +++ b/tb/mqm_tb.sv
 @@ -552,6 +552,7 @@ module mqm_tb;
@@ -656,7 +656,7 @@ index 116c257..2ee4af4 100644
      return d;
    endfunction
  
-@@ -1058,7 +1060,9 @@ module mqm_tb;
+@@ -1067,7 +1069,9 @@ module mqm_tb;
          bit [31:0] want = model.read_value(it.addr);
          if (!model.read_defined(it.addr)) fail($sformatf("bench: read of unwritten replica word %05h", it.addr));
          if (s_rresp !== RESP_OKAY) fail($sformatf("read of %05h answered %b", it.addr, s_rresp));
@@ -667,7 +667,7 @@ index 116c257..2ee4af4 100644
        end
        CHECK_VALUE: begin
          if (s_rresp !== RESP_OKAY) fail($sformatf("read of %05h answered %b", it.addr, s_rresp));
-@@ -1255,8 +1259,8 @@ module mqm_tb;
+@@ -1265,8 +1269,8 @@ module mqm_tb;
        return;
      end
      for (int s = 0; s < SLICES; s++) begin
@@ -678,7 +678,7 @@ index 116c257..2ee4af4 100644
        int min_lo = lo;
        int max_hi = hi;
        for (int i = LOW_WINDOW - 1; i > 0; i--) begin
-@@ -1506,6 +1510,7 @@ module mqm_tb;
+@@ -1520,6 +1524,7 @@ module mqm_tb;
        watchdog = 60000 * full_slices + 60000;
      end
      if (test_name == "exhaust" && watchdog == 40000) watchdog = 120000;
@@ -686,10 +686,10 @@ index 116c257..2ee4af4 100644
      case (test_name)
        "workload":     test_workload();
        "resets":       test_resets();
-@@ -1518,11 +1523,14 @@ module mqm_tb;
-       "fields":       test_fields();
-       "registers":    test_registers();
-       "random":       test_random();
+@@ -1536,11 +1541,14 @@ module mqm_tb;
+       "test_mode_unicast": test_mode_unicast();
+       "test_mode_axi":     test_mode_axi();
+       "test_mode_groups":  test_mode_groups();
 +      "none":         ;
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -702,7 +702,7 @@ index 116c257..2ee4af4 100644
  
  endmodule
 diff --git a/tb/runs.txt b/tb/runs.txt
-index 0e5bcd0..29c7ae5 100644
+index 3bd5241..61699ae 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -3,14 +3,14 @@

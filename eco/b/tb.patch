@@ -451,7 +451,7 @@ index a18c782..8beda0b 100644
        end
      endfunction
 diff --git a/tb/mqm_tb.sv b/tb/mqm_tb.sv
-index 2ee4af4..8fc077a 100644
+index 38e91ef..0b5642f 100644
 --- a/tb/mqm_tb.sv
 +++ b/tb/mqm_tb.sv
 @@ -275,6 +275,7 @@ module mqm_tb;
@@ -463,7 +463,7 @@ index 2ee4af4..8fc077a 100644
      if (cyc >= trace_from && cyc <= trace_to) trace_cycle();
      if (cyc > watchdog) begin
 diff --git a/tb/mqm_tests.svh b/tb/mqm_tests.svh
-index 81de4c7..2ec1c12 100644
+index be40069..c7a0bd0 100644
 --- a/tb/mqm_tests.svh
 +++ b/tb/mqm_tests.svh
 @@ -1193,8 +1193,6 @@
@@ -476,10 +476,10 @@ index 81de4c7..2ec1c12 100644
        unmapped.push_back(slice_base(s) + 18'h3800);
        unmapped.push_back(slice_base(s) + 18'h3FFC);
 diff --git a/tb/runs.txt b/tb/runs.txt
-index 29c7ae5..0ee8a37 100644
+index 61699ae..d2c6bea 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -3,14 +3,14 @@
+@@ -3,15 +3,15 @@
  # Plusargs of each testbench run, one run a line
  # ---------------------------------------------------------------------
  +test=workload
@@ -497,3 +497,4 @@ index 29c7ae5..0ee8a37 100644
 ++test=registers +eco=watermark
  +test=random +seed=1
  +test=random +seed=2
+ +test=test_mode_dequeue

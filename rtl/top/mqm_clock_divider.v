@@ -15,14 +15,16 @@ module mqm_clock_divider (
     reg div_open;
 
     // div_open and axi_edge share one next state. axi_edge feeds the core
-    // logic, so it does not load the gate's enable.
+    // logic, so it does not load the gate's enable. With test_mode high the
+    // gate passes every pulse, so both stay high and every core_clk edge
+    // counts as an axi_clk edge.
     always @(posedge clk) begin
         if (reset) begin
             div_open <= 1'b1;
             axi_edge <= 1'b1;
         end else begin
-            div_open <= ~div_open;
-            axi_edge <= ~div_open;
+            div_open <= ~div_open | test_mode;
+            axi_edge <= ~div_open | test_mode;
         end
     end
 

@@ -136,8 +136,12 @@ module mqm_config_core (
         .gclk      (request_clk)
     );
 
+    // cfg_write is read again when the slice finishes, so it keeps its own
+    // enable for test_mode. The slice takes the other fields with cfg_valid.
     always @(posedge request_clk) begin
-        cfg_write <= request_write;
+        if (slice_capture) begin
+            cfg_write <= request_write;
+        end
         cfg_addr <= request_addr[13:2];
         cfg_wdata <= request_wdata;
         cfg_wstrb <= request_wstrb;

@@ -57,18 +57,23 @@ module mqm_dispatch #(
     genvar slot;
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : skid
+            wire         slot_write = push & (skid_tail == slot);
             wire         slot_clk;
             reg  [255:0] row;
 
             mqm_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (push & (skid_tail == slot)),
+                .enable    (slot_write),
                 .test_mode (test_mode),
                 .gclk      (slot_clk)
             );
 
+            // A row waits here for several cycles, so it loads only with
+            // its write even when test_mode opens the gate
             always @(posedge slot_clk) begin
-                row <= input_row;
+                if (slot_write) begin
+                    row <= input_row;
+                end
             end
 
             assign skid_row[slot] = row;

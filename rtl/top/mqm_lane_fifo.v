@@ -106,8 +106,12 @@ module mqm_lane_fifo #(
                 .gclk      (entry_clk)
             );
 
+            // An entry holds its data across cycles, so it loads only with
+            // its write even when test_mode opens the gate
             always @(posedge entry_clk) begin
-                data <= bank_data[BANK];
+                if (entry_write) begin
+                    data <= bank_data[BANK];
+                end
             end
 
             assign stored[entry*WIDTH +: WIDTH] = data;
