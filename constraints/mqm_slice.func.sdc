@@ -26,10 +26,15 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The memories have a typical view only, so they take 10% each way.
+# The memories have a typical view only. Their derates scale it to the
+# slow and fast corners as the kit scales its own cells (specification,
+# section 3). Setup checks take the late derate too. Hold checks keep
+# their typical value, which lies between the fast and slow scaling.
+source [file join [file dirname [info script]] memory_derate.tcl]
 set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -cell_delay -early 0.90 $memories
-set_timing_derate -cell_delay -late  1.10 $memories
+set_timing_derate -cell_delay -early $memory_derate_early $memories
+set_timing_derate -cell_delay -late  $memory_derate_late  $memories
+set_timing_derate -cell_check -late  $memory_derate_late  $memories
 
 # =====================================================================
 # Mode

@@ -76,5 +76,7 @@ if {[llength $memories] == 0} {
     puts "FLAT-ERROR no memory cells in the libraries"
     exit 2
 }
-set_timing_derate -cell_delay -early 0.90 $memories
-set_timing_derate -cell_delay -late  1.10 $memories
+source [file join [file dirname [info script]] .. constraints memory_derate.tcl]
+set_timing_derate -cell_delay -early $memory_derate_early $memories
+set_timing_derate -cell_delay -late  $memory_derate_late  $memories
+set_timing_derate -cell_check -late  $memory_derate_late  $memories
