@@ -49,7 +49,7 @@ def level_inputs(level, stage, work):
     results = Path(env("POWER_SLICE_RESULTS" if level == "mqm_slice" else "POWER_TOP_RESULTS"))
     if stage == "signoff":
         out = Path(env("SIGNOFF_SLICE" if level == "mqm_slice" else "SIGNOFF_TOP"))
-        return out / "layout/final.v", out / "parasitics/TT.spef", False
+        return out / "layout/final.v", out / f"parasitics/{env('POWER_CORNER')}.spef", False
     if stage == "final":
         return results / "6_final.v", results / "6_final.spef", False
 
@@ -206,7 +206,8 @@ def verdict(powers, windows, estimates):
         print(f"      {level:<9}  full load {load:8.3f} mW{spans['load']}  idle {idle:8.3f} mW{spans['idle']}  "
               f"ratio {ratio:5.1f}%  macros {load_macro:.3f} and {idle_macro:.3f} mW left out")
         parts.append(f"{level} {ratio:.1f}%")
-    figure = f"idle over full-load standard-cell power: {', '.join(parts)} (at most {LIMIT_PCT:.0f}%)"
+    corner = os.environ.get("POWER_CORNER", "corner not given")
+    figure = f"idle over full-load standard-cell power at {corner}: {', '.join(parts)} (at most {LIMIT_PCT:.0f}%)"
     if estimates:
         print(f"FAIL  idle_power  {figure}; parasitics of {' and '.join(estimates)} estimated, so not judged")
         return 1

@@ -53,11 +53,10 @@ level_layout  = $(if $(filter signoff final,$(2)),$(call level_netlist,$(1),$(2)
 # Standard cells and memories at each corner, without the slice's views
 CHECK_SLOW_LIBS    := $(filter-out %/mqm_slice_slow.lib,$(SLOW_LIB_FILES))
 CHECK_FAST_LIBS    := $(filter-out %/mqm_slice_fast.lib,$(FAST_LIB_FILES))
-CHECK_TYPICAL_LIBS := $(filter-out %/mqm_slice_typical.lib,$(TYPICAL_LIB_FILES))
 CHECK_LEFS         := $(TECH_LEF) $(SC_LEF) $(filter-out %/mqm_slice.lef,$(ADDITIONAL_LEFS))
 CHECK_SLICE_LEF    := $(firstword $(wildcard $(call level_results,mqm_slice)/mqm_slice.lef \
                                              $(abspath $(BUILD))/mqm_top/slice_views/mqm_slice.lef))
-CHECK_SLICE_LIB    := $(call level_results,mqm_slice)/mqm_slice_typical.lib
+CHECK_SLICE_LIB    := $(call level_results,mqm_slice)/mqm_slice_slow.lib
 
 # The kit ships RVT cell models only. The LVT and SLVT cells behave
 # alike, so their models are renamed copies.
@@ -135,7 +134,7 @@ check-idle-power: $(CELL_COPIES)
 	@POWER_STAGE=$(POWER_STAGE) POWER_WORK=$(CHECK_DIR)/power THREADS=$(THREADS) \
 	SIGNOFF_SLICE=$(SIGNOFF_SLICE) SIGNOFF_TOP=$(SIGNOFF_TOP) \
 	POWER_SLICE_RESULTS=$(call level_results,mqm_slice) POWER_TOP_RESULTS=$(call level_results,mqm_top) \
-	POWER_LIBS="$(CHECK_TYPICAL_LIBS)" POWER_SLICE_LIB=$(CHECK_SLICE_LIB) \
+	POWER_LIBS="$(CHECK_SLOW_LIBS)" POWER_SLICE_LIB=$(CHECK_SLICE_LIB) POWER_CORNER=SS \
 	POWER_LEFS="$(CHECK_LEFS)" POWER_SLICE_LEF=$(CHECK_SLICE_LEF) \
 	POWER_RC=$(LAYER_PARASITICS_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	POWER_SLICE_SDC=$(abspath constraints/mqm_slice.func.sdc) POWER_TOP_SDC=$(abspath constraints/mqm_top.func.sdc) \
@@ -184,12 +183,9 @@ ifeq ($(MQM_GRADE),900)
 PROJECT_CHECKS += check-utilization
 endif
 
-# The 900 MHz grade drops into release 1.0's chip floorplan, so both
-# levels' routed layouts keep release 1.0's pins, layers and pin order
-# (flow/LEVEL/pins_1_0.tcl, from make release-pins)
-ifeq ($(MQM_GRADE),900)
+# Both levels' routed layouts keep release 1.0's pins, layers and pin
+# order (flow/LEVEL/pins_1_0.tcl) at both grades
 PROJECT_CHECKS += check-pins
-endif
 
 check-pins:
 	@status=0; \

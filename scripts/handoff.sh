@@ -70,8 +70,8 @@ for revision in base eco; do
             out=$dest/$level.$mode.sdc
             log=$dest/.$mode.sdc.log
             sdc=$project/constraints/$level.$mode.sdc
-            # The 900 MHz slice's eco revision excepts slice_id
-            if [ "${MQM_GRADE:-850}" = 900 ] && [ $revision = eco ] && [ $level = mqm_slice ] && [ $mode = func ]; then
+            # The slice's eco revision excepts slice_id
+            if [ $revision = eco ] && [ $level = mqm_slice ] && [ $mode = func ]; then
                 sdc="$sdc $project/constraints/mqm_slice.eco.sdc"
             fi
             HANDOFF_LIBS="$libs" HANDOFF_NETLIST=$results/6_final.v HANDOFF_SPEF=$results/6_final.spef \

@@ -40,9 +40,10 @@ max    = 437
 # Modes
 # =====================================================================
 
+# The eco revision reads slice_id, which its own constraints except
 [[mode]]
 name = "func"
-sdc  = ["constraints/mqm_slice.func.sdc"]
+sdc  = ["constraints/mqm_slice.func.sdc", "constraints/mqm_slice.eco.sdc"]
 
 [[mode]]
 name = "shift"
@@ -94,6 +95,16 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+# =====================================================================
+# Straps
+# =====================================================================
+
+# The eco revision's constraints except slice_id (mqm_slice.eco.sdc)
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "tied to a constant for each slice by the top (3'd0 to 3'd7), so it never changes; read only by ECO A's source-port check"
 
 # =====================================================================
 # Reserved ports

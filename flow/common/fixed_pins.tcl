@@ -3,10 +3,10 @@
 # Every signal pin where release 1.0 put it
 # ---------------------------------------------------------------------
 
-# The 900 MHz grade drops into the chip floorplan of release 1.0, so
-# each level keeps release 1.0's pins, layers and pin order. FIXED_PINS
-# names the level's pin file, generated from release 1.0's placed
-# layout (make release-pins). Each pin is placed there before the pin
+# Both grades drop into the chip floorplan of release 1.0, so each
+# level keeps release 1.0's pins, layers and pin order. FIXED_PINS
+# names the level's pin file, written from release 1.0's placed layout
+# at 4bd021b. Each pin is placed there before the pin
 # placer runs; place_pin leaves it FIRM, and the pin placer places no
 # pin that is FIRM or FIXED. A signal port that the file misses, or a
 # pin that is neither after it, stops the stage.

@@ -125,6 +125,41 @@ if {[info exists ::env(DETAILED_ROUTE_SLEW_MARGIN)] && $::env(DETAILED_ROUTE_SLE
     }
 }
 
+# A level may put a buffer back between an input port and the gates
+# that its net reaches, past buffers, registers and clock gates
+# (DETAILED_ROUTE_PORT_BUFFERS). Sign-off wants a
+# buffer at every port that switches, and at 850 MHz the setup repair's
+# logic rebuild had joined two of the slice's ports (cfg_wdata[7] and
+# cfg_wdata[14]) straight to AO22 cells.
+if {[info exists ::env(DETAILED_ROUTE_PORT_BUFFERS)] && $::env(DETAILED_ROUTE_PORT_BUFFERS)} {
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB|SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {double([$box xCenter]) / [$block getDefUnits]}]
+        set y [expr {double([$box yCenter]) / [$block getDefUnits]}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net
+        lappend port_buffers [$bterm getName]
+    }
+    puts "route_hold: [llength $port_buffers] input ports given a buffer back: $port_buffers"
+    if {[llength $port_buffers] > 0} {
+        set repaired_design 1
+    }
+}
+
 set worst [sta::worst_slack -min]
 puts [format "route_hold: worst hold slack %.1f ps on the extracted layout" $worst]
 

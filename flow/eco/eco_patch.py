@@ -820,7 +820,7 @@ def main():
     new_registers = sorted(inst for inst, (master, _) in new.insts.items()
                            if is_boundary(master) and inst not in layout.insts)
     # Only flip-flops come and go. Other cells that the layout holds and
-    # the netlist lacks, such as lockup latches, stay.
+    # the netlist lacks, such as the layout's buffers, stay.
     removed = sorted(inst for inst, (master, _) in layout.insts.items()
                      if master.startswith("SDF") and inst not in new.insts)
     for inst in new_registers:

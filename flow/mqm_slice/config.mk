@@ -57,14 +57,12 @@ export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS   = 4
 
-# The 900 MHz grade keeps release 1.0's pins, layers and pin order, so
-# that it drops into the same chip floorplan: every signal pin is fixed
-# where the 850 MHz build placed it (make release-pins) before the pin
-# placer runs, and the placer leaves fixed pins alone.
-ifeq ($(MQM_GRADE),900)
+# Both grades keep release 1.0's pins, layers and pin order, so that the
+# slice drops into the same chip floorplan: every signal pin is fixed
+# where release 1.0's build placed it before the pin placer runs, and
+# the placer leaves fixed pins alone.
 export FIXED_PINS           = $(SLICE_FLOW_DIR)/pins_1_0.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/fixed_pins.tcl
-endif
 
 # =====================================================================
 # Routing
@@ -72,49 +70,49 @@ endif
 
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_pre.tcl
 
-# At 900 MHz hold repair after the tree and after global routing ends
-# at the margin, as at the top. Padding endpoints that met it, the
-# repair added 1,427 hold buffers (115 um2) and took the slice to
-# 48.66% utilization, over the half point allowed above 48%. It may use
-# the kit's hold buffers, which give up to 1.8 times the delay per area
-# of BUFx2 at the fast corner: the eco revision then fits in the half
-# point (48.39% after ECO B against 48.55% with buffers alone).
-ifeq ($(MQM_GRADE),900)
+# Hold repair after the tree and after global routing ends at the
+# margin. Padding endpoints that met it, the repair at 900 MHz added
+# 1,427 hold buffers (115 um2) and took the slice to 48.66%
+# utilization. It may use the kit's hold buffers, which give up to 1.8
+# times the delay per area of BUFx2 at the fast corner.
 export CTS_HOLD_REPAIR_TCL = $(PROJECT_DIR)/tools/hold_repair.tcl
-export GLOBAL_ROUTE_PIN_STRIP = 0.5
-export HOLD_REPAIR_CELLS = */HB*xp67_ASAP7_75t_*
-endif
+export HOLD_REPAIR_CELLS   = */HB*xp67_ASAP7_75t_*
 
-# The ECO stages at 900 MHz take the eco revision's exception on
-# slice_id, which ECO A reads (constraints/mqm_slice.eco.sdc)
-ifeq ($(MQM_GRADE),900)
+# The memories' read paths leave little slack at both grades, and a
+# third of one bank's read-data loads stood beyond the bank. Their
+# routes over the bank took the tracks beside its pins that the pins'
+# own access needs, and the router left markers at the banks' pins
+# (grt_pre.tcl).
+export GLOBAL_ROUTE_PIN_STRIP = 0.5
+
+# The ECO stages take the eco revision's exception on slice_id, which
+# ECO A reads (constraints/mqm_slice.eco.sdc), and repair the cells of
+# the eco revision's own cones. With the memories' corner derates ECO
+# A's stage read -32.7 ps at 850 MHz without them, from slice_id[0] to
+# candidate_skip, as at 900 MHz.
 export ECO_SDC_FILE = $(PROJECT_DIR)/constraints/mqm_slice.eco.sdc
 export ECO_REPAIR_OWN_CELLS = 1
-endif
 
 # At 900 MHz ECO A's new flops in the walker's gated group stood 50 um
 # from their leaf's buffer, and their clock slew at the typical corner
 # read 61.1 ps against 60 at sign-off. A new flop farther from its
 # leaf's buffer than half of the leaf's own sinks is pulled in to them
-# (flow/eco/eco_layout.tcl). The top's ECOs add no flops.
-ifeq ($(MQM_GRADE),900)
+# (flow/eco/eco_layout.tcl) at both grades. The top's ECOs add no
+# flops.
 export ECO_CLOCK_REACH = 1
-endif
 
-# At 900 MHz, with repair ending at the margin on global routes, the
-# routed slice read +1.2 ps of hold at the fast corner. As at the top,
+# With repair ending at the margin on global routes, the routed slice
+# read +1.2 ps of hold at the fast corner at 900 MHz. As at the top,
 # hold is brought back to the margin on the extracted layout, before
 # the router's markers are cleaned up, and the nets on the macros' pins
 # are kept as routed.
-ifeq ($(MQM_GRADE),900)
 export POST_DETAIL_ROUTE_TCL      = $(SLICE_FLOW_DIR)/route_post.tcl
 export GRT_DETAIL_ROUTE_TCL       = $(SLICE_FLOW_DIR)/grt_pre.tcl
 export HOLD_DETAIL_ROUTE_TCL      = $(PROJECT_DIR)/flow/common/route_hold.tcl
 export CLEAN_DETAIL_ROUTE_TCL     = $(PROJECT_DIR)/flow/common/route_clean.tcl
 export DETAILED_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export DETAILED_ROUTE_HOLD_KEEP_MACRO_NETS = 1
-endif
-
+export DETAILED_ROUTE_PORT_BUFFERS         = 1
 
 # =====================================================================
 # Views

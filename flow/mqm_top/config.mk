@@ -91,17 +91,14 @@ export MAX_ROUTING_LAYER   = M7
 
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M7
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PLACE_DENSITY        = 0.55
 
-# The 900 MHz grade keeps release 1.0's pins, layers and pin order, so
-# that it drops into the same chip floorplan: every signal pin is fixed
-# where the 850 MHz build placed it (make release-pins) before the pin
-# placer runs, and the placer leaves fixed pins alone.
-ifeq ($(MQM_GRADE),900)
+# Both grades keep release 1.0's pins, layers and pin order, so that the
+# top drops into the same chip floorplan: every signal pin is fixed
+# where release 1.0's build placed it before the pin placer runs, and
+# the placer leaves fixed pins alone.
 export FIXED_PINS           = $(TOP_FLOW_DIR)/pins_1_0.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/common/fixed_pins.tcl
-endif
 
 # An AXI input net, repaired on estimated wires, reached 0.346 ns of
 # slew against 0.32 in the extracted layout. Repair aims 20% lower.
@@ -166,15 +163,21 @@ export CLOCK_DETAIL_ROUTE_TCL     = $(TOP_FLOW_DIR)/route_clock.tcl
 export CLEAN_DETAIL_ROUTE_TCL     = $(PROJECT_DIR)/flow/common/route_clean.tcl
 export DETAILED_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# Idle power is judged at SS, 100 C, where leakage is a quarter of the
+# top's idle standard-cell power. The threshold step that raises slack
+# cells (route_power.tcl) is not run: on the extracted layout it broke
+# the ECO stages' count, on the placement estimate the base's setup.
+# POWER_DETAIL_ROUTE_TCL names it where it is run; its settings stay.
+export DETAILED_ROUTE_POWER_MARGIN = 35
+export DETAILED_ROUTE_POWER_KEEP   = u_slice*/spare_out*
+
 # At 900 MHz one wire from the spine over a slice to the north strip
 # read 0.220 ns of slew on the extracted layout and 0.338 ns at sign-off
 # against 0.32. The drivers of nets over 65% of the limit on the
 # extracted layout are sized up, for 55% of it, before hold repair
-# (route_hold.tcl).
-ifeq ($(MQM_GRADE),900)
+# (route_hold.tcl). Slower thresholds lengthen edges at both grades.
 export DETAILED_ROUTE_SLEW_MARGIN = 35
 export DETAILED_ROUTE_SLEW_AIM    = 45
-endif
 
 # =====================================================================
 # ECO stages
@@ -182,7 +185,10 @@ endif
 
 # At 900 MHz ECO A's skip reports reached the top's pick at +0.2 ps in
 # the stage's first trial, since the base leaves those pins untimed.
-# The stages' setup repair aims at a margin there.
+# The stages' setup repair aims at a margin there. At 850 MHz, where
+# the threshold step leaves thousands of endpoints between 20 and 35 ps,
+# that margin took ECO A's stage to 1,912 added or moved cells against
+# a limit of 1,242.
 ifeq ($(MQM_GRADE),900)
 ECO_SETUP_SLACK_MARGIN = 20
 endif
@@ -190,7 +196,7 @@ endif
 # Those paths run through the pick's logic, which the base leaves
 # untimed, so the stages first repair them with their cells free and
 # the rest kept (flow/eco/eco_layout.tcl). With repair of a few cells
-# at a time alone, ECO A read -23.1 ps in the grade's first clean run.
-ifeq ($(MQM_GRADE),900)
+# at a time alone, ECO A read -23.1 ps in the 900 MHz grade's first
+# clean run, and -35.2 ps at 850 MHz once the base's threshold step had
+# raised the pick's cells, which no timed path held back.
 export ECO_REPAIR_PATH_CELLS = 1
-endif
