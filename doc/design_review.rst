@@ -118,8 +118,9 @@ S3   A slice out of response credit     serious   The top sends dequeues to at m
 S4   A core reset alone resets the AXI  serious   The endpoint is reset by             ``+test=resets`` (core reset
      endpoint too, discards an                    ``axi_rst_n`` only. In a core        with a slice read and a head
      accepted access and leaves the               reset the divider keeps running,     write in flight, expecting
-     AXI master waiting forever.                  no new access is accepted, and an    SLVERR)
-                                                  accepted one completes with SLVERR.
+     AXI master waiting forever.                  no new access is accepted, and one   SLVERR)
+                                                  still open when the reset reaches
+                                                  the core completes with SLVERR.
 S5   Software moves group 5's list and  serious   Before a replica access the top      ``+test=replica_move`` (group
      reuses its old records for                   holds broadcasts until the slice's   5 moved and its old records
      another group while a walk of                walk FIFO and walker are empty,      given to group 7 with walks

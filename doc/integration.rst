@@ -10,11 +10,10 @@ spine. It routes on M1 to M7 and leaves the layers above to the chip.
 Every output is driven from a register, and the behaviour at the ports
 is given in the interface specification.
 
-Layout figures are those of top-38 on slice-13, the layouts of
-``make signoff-base`` (then named ``make signoff``) from a clean
-checkout (run record signoff-1), whose layouts are byte for byte those
-of top-37 and slice-12. Figures taken
-from earlier runs name them.
+Layout figures are those of top-39 on slice-14, the layouts of
+``b815163`` made again after the test-mode mend and the memories'
+corner derates (run record signoff-2). Figures taken from other runs
+name them.
 
 1. Instantiation
 ================
@@ -110,7 +109,10 @@ is low while ``axi_rst_n`` is applied. The master keeps a ``core_clk``
 register of ``axi_phase``. While ``axi_phase`` equals that register,
 the coming ``core_clk`` edge is an ``axi_clk`` edge. During the AXI
 reset every edge is an ``axi_clk`` edge, and the rule gives the same
-result. ``axi_phase`` is timed both as an AXI output and as a
+result. While ``test_mode`` is high the divider passes every pulse and
+``axi_phase`` toggles on every ``core_clk`` edge, so the rule finds no
+edge. The master then takes every ``core_clk`` edge as an ``axi_clk``
+edge. ``axi_phase`` is timed both as an AXI output and as a
 ``core_clk`` output of 590 ps (section 7), so the comparison fits in
 one ``core_clk`` cycle.
 
@@ -144,7 +146,8 @@ registers (specification, section 7).
 ``rst_n`` and ``axi_rst_n`` are asynchronous and active low at the
 pins. Each passes a two-stage synchronizer on ``clk``, and every
 register has a synchronous reset, so ``clk`` must run while either
-reset is applied. Registers start from any value at power-up. The
+reset is applied. Each reset is held low for at least two ``clk``
+cycles. Registers start from any value at power-up. The
 start-up order that the self-checking testbench uses is given in the
 next table.
 
@@ -156,17 +159,20 @@ Step  Action                                      Result
 2     ``axi_rst_n`` released                      ``axi_clk`` divides, ``axi_phase``
                                                   toggles
 3     ``rst_n`` released six cycles later         each slice clears its 256 head words
-4     wait for the readies                        ``adm_ready``, ``eg_deq_ready`` and the
-                                                  AXI readies rise 256 cycles after the
-                                                  synchronized reset ends, and
+4     wait for the readies                        ``adm_ready`` and ``eg_deq_ready`` rise
+                                                  262 cycles after the first ``clk`` edge
+                                                  that samples ``rst_n`` high, the AXI
+                                                  readies at the first ``axi_clk`` edge
+                                                  from then on, and
                                                   ``STATUS`` bit 0 reads 1
 ====  ==========================================  =====================================
 
 Either reset can also be applied alone in traffic. A core reset leaves
 the AXI endpoint and the divider running. It loses the queues, the
 fan-out counts, the group heads and the free list, and keeps the
-replica records. An AXI access accepted before it completes with
-SLVERR. An AXI reset leaves the core running. While it is applied,
+replica records. An AXI access still open when the reset reaches the
+core completes with SLVERR (interface specification, section 3.2). An
+AXI reset leaves the core running. While it is applied,
 ``axi_clk`` passes every ``core_clk`` pulse and every AXI ready and
 valid output is low. ``pipe_id`` may change only while ``rst_n`` is
 low. The route from each reset pin to its first synchronizer stage is
@@ -191,9 +197,11 @@ The block has 36 scan chains, each with its own ``scan_in`` and
 ``scan_out`` bit. Chains 0 to 31 are slice *s*'s chains 0 to 3 at
 4\ *s* to 4\ *s*\ +3, and chains 32 to 35 are the top's. The scan flop
 of the kit has only an inverted output, so data inverts along a chain.
-Lockup latches join ``core_clk`` and ``axi_clk`` within the top's
-chains. The layout flow also times ``scan_en`` as a ``core_clk`` input
-with 470 ps outside the block.
+The chains have no lockup latch. The top's chains mix ``core_clk``
+and ``axi_clk`` flops, and in the ``shift`` mode both clocks are
+``scan_clk`` through the open divider gate. The layout flow also
+times ``scan_en`` as a ``core_clk`` input with 470 ps outside the
+block.
 
 6. Supplies and IR drop
 =======================
@@ -210,16 +218,16 @@ given in the next table.
 ==============  =====  ==========================  ================================
 Level           Share  At 0.63 V                   Measured (run)
 ==============  =====  ==========================  ================================
-``mqm_slice``   1.5%   9.45 mV                     0.78% (slice-13)
-``mqm_top``     1.5%   9.45 mV                     0.80% VDD, 0.83% VSS (top-38)
-Both levels     3%     18.9 mV                     1.61% on VSS, the sum of
-                                                   top-38 and slice-13
+``mqm_slice``   1.5%   9.45 mV                     0.78% VDD, 0.74% VSS (slice-14)
+``mqm_top``     1.5%   9.45 mV                     0.80% VDD, 0.83% VSS (top-39)
+Both levels     3%     18.9 mV                     1.58% on VDD, the sum of
+                                                   top-39 and slice-14
 ==============  =====  ==========================  ================================
 
 The top's drop is set by the slices' current on the M7 straps, which
 the 5.4 um pitch brought from 1.59% to 0.85% (run record top-6,
-section 4). The workload power at sign-off was 576.2 mW, of which
-558.0 mW is in the eight slices (top-38). Each memory is counted at
+section 4). The workload power at sign-off was 576.0 mW (top-39), of
+which the eight slices take about 557 mW (69.65 mW each in slice-14). Each memory is counted at
 2 mW above its Liberty power, and these figures are estimates because
 the memories have a typical view only.
 
@@ -251,13 +259,14 @@ The block was closed with a ``BUFx4_ASAP7_75t_R`` driving every input
 and 10 fF on every output, so a chip that drives an input more weakly
 or loads an output more heavily must buffer next to the pin. Every
 clock carries 35 ps of setup and 8 ps of hold uncertainty, with derates
-of 0.95 early and 1.05 late, and 10% on the memories.
+of 0.95 early and 1.05 late, and 0.66 early and 1.60 late on the
+memories (specification, section 3).
 
-At sign-off the top met setup with +104.5 ps at the slow corner and
-hold with +8.9 ps at the fast corner, in both modes (top-38). Flat
-across both levels, setup has +65.5 ps and hold +8.9 ps in the ``func``
-mode and +15.7 ps in the ``shift`` mode (checks-4). The flow's own
-timing of top-37 read +70.1 ps setup and +10.2 ps hold.
+At sign-off the top met setup with +63.8 ps at the slow corner and
+hold with +7.7 ps at the fast corner, in both modes (top-39). Flat
+across both levels, setup has +44.6 ps and hold +7.7 ps in the ``func``
+mode and +11.7 ps in the ``shift`` mode (checks-5). The flow's own
+timing of top-39 read +49.7 ps setup and +10.1 ps hold.
 
 8. Hand-off views
 =================
@@ -356,9 +365,9 @@ straps and clock structure, closed at 1.111 ns (specification, section
 14). Each level's signal pins are fixed, before the pin placer runs,
 at the places and on the layers of release 1.0's layout
 (``flow/mqm_slice/pins_1_0.tcl`` and ``flow/mqm_top/pins_1_0.tcl``,
-generated by ``make release-pins`` from the 850 MHz build), and the
-grade's project checks hold the routed layouts of both revisions to
-them (``make check-pins``). A level's LEF thus has the same outline and
+generated from release 1.0's build), as they are at 850 MHz, and the
+project checks of both grades hold the routed layouts of both
+revisions to them (``make check-pins``). A level's LEF thus has the same outline and
 pins at both grades (the slice's LEF of the grade is byte for byte
 release 1.0's, record g900-4); the layout inside it, the timing views
 and the constraints differ. The differences seen by the chip are

@@ -82,7 +82,8 @@ Bits     Unicast              Multicast copy
 
 A group head is 16 bits, ``{count[4:0], start[10:0]}``. Count is the
 number of this slice's replicas (0 to 31). The first record of the
-group's list is record 2 x start, and the list is contiguous.
+group's list is record 2 x start, and the list is contiguous. A list
+that passes record 4,095 continues at record 0.
 
 A replica record is 8 bits, ``{port[1:0], copy_id[5:0]}``. Port is the
 local port (0 to 3) of the slice, so the replica goes to local queue
@@ -160,6 +161,9 @@ unicast and a multicast copy in one queue is free.
 ``adm_ready`` is high on all four lanes or on none. It is low while
 the core is in reset, while any slice clears its head memory, and
 while the dispatch FIFOs lack room for two cycles of four descriptors.
+Admitted rows are dispatched whole and in order, so a unicast waits
+while its row or an earlier one waits for room in a unicast FIFO or in
+the multicast FIFO.
 
 ``adm_node_low[s]`` is high while slice *s* has fewer than 64 free
 nodes beyond those reserved for accepted multicasts. Admission must
@@ -171,8 +175,8 @@ enqueue event has already been sent (section 2.4).
 A multicast whose fan-out tag is pending (accepted and not yet
 released) is dropped, not queued, and counted in ``TAG_ERRORS``. Of
 two multicasts with one tag in one cycle, the higher lane is dropped.
-A tag can be used again by a descriptor accepted in the cycle after
-``rel_valid`` for it, or later.
+In the cycle of its ``rel_valid`` a tag is still pending, and it can be
+used again by a descriptor accepted in the cycle after, or later.
 
 2.3 Multicast
 -------------
@@ -181,7 +185,8 @@ Accepted multicasts are broadcast to all eight slices, at most one a
 cycle, in admission order. Each slice looks up the group's head and
 accepts the replicas only if all of them fit above its reserve of 64
 nodes; otherwise it drops all of them, reports zero and counts the
-drop in ``MC_DROPS``. The fan-out count of the tag is the sum of the
+drop in ``MC_DROPS``. A group with no replica in a slice is never
+dropped there. The fan-out count of the tag is the sum of the
 eight accepted counts, so it always equals the copies queued.
 
 Copies of one multicast in one queue are appended in record order.
@@ -234,7 +239,10 @@ When the count is zero, the top issues
 ``rel_valid`` with the tag, at most one release a cycle, in
 round-robin order over the tags. A release always follows the response
 of the tag's last copy. A multicast with no accepted copy in any slice
-is released with no response.
+is released with no response. With no other tag ready, ``rel_valid``
+comes three cycles after the response of the tag's last copy, and ten
+cycles after admission for a multicast with no copy. A ready tag waits
+behind at most 255 others.
 
 3. Clocks, resets and modes
 ===========================
@@ -253,7 +261,7 @@ Clock          Source               Period      Use
 =============  ===================  ==========  ===============================================
 
 The divider is a toggle register and a clock gate that passes every
-second ``core_clk`` pulse. ``axi_phase`` is an ``axi_clk`` register
+second ``core_clk`` pulse, and every pulse while ``test_mode`` is high. ``axi_phase`` is an ``axi_clk`` register
 that is low during the AXI reset and toggles on every ``axi_clk``
 rising edge after it. It is timed under the AXI budget and also as a
 single-cycle ``core_clk`` output of 590 ps, so a neighbour that samples
@@ -271,11 +279,17 @@ each reset does alone is given in the next table.
 Reset          Effect
 =============  ======================================================================================
 ``rst_n``      Resets the core (admission, dispatch, fan-out table, dequeue route, response merge,
-               every slice). The divider keeps running and the AXI endpoint keeps its state. While
-               the core is in reset and until every slice has cleared its head memory (256 cycles
-               after the synchronized reset ends), ``adm_ready``, ``eg_deq_ready``,
-               ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An AXI access already
-               accepted when the core reset begins completes with SLVERR (read data zero).
+               every slice). ``TAG_ERRORS``, ``MC_DROPS`` and ``UC_DROPS`` are cleared. The
+               divider keeps running and the AXI endpoint keeps its state. While the core is in
+               reset and until every slice has cleared its head memory, ``adm_ready``,
+               ``eg_deq_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+               ``adm_ready`` and ``eg_deq_ready`` rise 262 cycles after the first ``clk`` edge
+               that samples ``rst_n`` high, and the AXI readies at the first ``axi_clk`` edge from
+               then on. An AXI access still open when the synchronized reset reaches the core, up
+               to eight cycles after ``rst_n`` falls, completes with SLVERR (read data zero), and
+               one that completes before then completes normally. A write of which only the
+               address or only the data was taken before the core reset completes normally after
+               the head clear.
 ``axi_rst_n``  Resets the AXI endpoint and the divider. While it is low ``axi_clk`` passes every
                ``core_clk`` pulse, ``axi_phase`` is low and every AXI ready and valid output is
                low. The core keeps running, and a configuration access in progress in a slice
@@ -405,9 +419,11 @@ idle. The top holds broadcasts from the request until ``cfg_done``.
 5.1 Address map
 ---------------
 
-The AXI4-Lite address is 18 bits, in bytes, with 32-bit registers. The
-map is given in the next table. Reads of unmapped addresses return
-zero with OKAY, and writes to them are ignored with OKAY.
+The AXI4-Lite address is 18 bits, in bytes, with 32-bit registers.
+Address bits 1:0 are ignored. Reads of unmapped addresses return zero
+with OKAY. Writes to unmapped addresses and to read-only registers are
+ignored with OKAY. Bits that a register's row does not list read zero
+and ignore writes. The map is given in the next table.
 
 ===================  ==========================================
 Address              Region
@@ -475,7 +491,9 @@ fan-out tag reused before its release                   the new multicast is dro
 node exhaustion in one slice                            ``adm_node_low`` is high below 64 available nodes; a multicast that
                                                         does not fit above that is dropped in the slice
 AXI read and write in one cycle                         order free
-configuration access during core reset or head clear    not accepted; accepted ones complete with SLVERR
+configuration access during core reset or head clear    not accepted, and one still open when the reset reaches the
+                                                        core completes with SLVERR
+write with address or data alone taken before reset     completes normally after the head clear
 AXI reset alone during a slice access                   the slice completes the access, and the response is lost
 ======================================================  ==============================================================
 

@@ -365,10 +365,11 @@ enables. This is the only path that leaves a macro and enters a macro
 in one cycle. It closes because everything else on it is known early.
 The bank select of the mux and the forwarding select come from
 registered queue numbers and pointers, and the macro timing is 218 ps
-from the clock to the read data and 50 ps of address setup, or 240 ps
-and 55 ps with the 10% derate. Of the 1,141 ps left after the setup
-uncertainty, about 846 ps remain for about ten gate levels and the
-wires between banks, which is why the banks stand around the read mux.
+from the clock to the read data and 50 ps of address setup, or 349 ps
+and 80 ps with the late derate of section 3. Of the 1,141 ps left
+after the setup uncertainty, about 710 ps remain for about ten gate
+levels and the wires between banks, which is why the banks stand
+around the read mux.
 
 Consecutive appends to one queue reuse the tail. An append writes the
 node named by the queue's tail with the next pointer of a newly
@@ -511,9 +512,18 @@ Group heads       256 x 128       ``fakeram_256x128``        1      16.72 x 84.0
 Replica records   256 x 64        ``fakeram_256x64``         2      16.72 x 42.0
 ================  ==============  =========================  =====  ============
 
-The kit's fakeram macros have a typical timing view only. Paths that
-start or end at them carry a 10% derate, and every timing, power or
-hold figure that rests on them is an estimate. All macro pins are on
+The kit's fakeram macros have a typical timing view only (0.70 V,
+25 C). Their delays are scaled to the slow and fast corners as the kit
+scales its own cells. Over every delay table point of the kit's
+SRAM-threshold cells, the median delay is 1.517 times the typical one
+at SS (0.63 V, 100 C) and 0.701 times at FF (0.77 V, 0 C). With the
+standard cells' flat derates of 1.05 late and 0.95 early on top, the
+macros take 1.60 late and 0.66 early on their delays in both modes, at
+both corners and in the flat timing (``scripts/memory_derate.py``
+derives them). Their setup checks take the late derate too. Their hold
+checks keep the typical 50 ps, which lies between the fast corner's
+35 ps and the slow corner's 80 ps by the same scaling. Every timing,
+power or hold figure that rests on the macros is an estimate. All macro pins are on
 the left edge on M4, and a macro blocks M1 to M4 only.
 
 The kit's simulation model of ``fakeregfile_128x64`` has single-port
@@ -569,9 +579,8 @@ entering reset.
 ``axi_rst_n`` alone resets the AXI endpoint and the divider. It holds
 ``div_open`` at 1, so ``axi_clk`` passes every pulse, and holds
 ``axi_phase`` low. The core reset leaves the endpoint and the divider
-running. While the core is in reset, the endpoint accepts no new
-access, and an access that was accepted before the reset completes
-with SLVERR.
+running. How the endpoint answers accesses across a core reset is
+given in the interface specification, section 3.2.
 
 4.3 Modes
 ---------
@@ -583,6 +592,9 @@ all registers shift on ``scan_clk`` at 100 MHz.
 The clock gates only save power. With ``test_mode`` high and
 ``scan_en`` low every gate is open and the core does what it does in
 the ``func`` mode, except that ``axi_clk`` runs at the core rate.
+Every register that keeps a value across cycles therefore loads only
+with an enable of its own, and the core takes the endpoint's requests
+in every cycle.
 
 5. Floorplan
 ============
@@ -847,8 +859,8 @@ therefore stops at the margin.
 ==============================
 
 Idle standard-cell power must stay at or below 15% of full load at
-both levels, because the switch is rated for power at light load. Only
-valid and credit registers run ungated.
+both levels, at SS (0.63 V, 100 C), because the switch is rated for
+power at light load. Only valid and credit registers run ungated.
 
 Each slice has one clock gate near its root, opened by a registered
 input valid or by any internal activity, and gates below it for the
@@ -863,6 +875,13 @@ their valid bits. Every gate is ``mqm_clock_gate``, whose test pin is
 A gate near the root lengthens the tree. The slice's root gate is
 balanced against its ungated input stage within the 290 ps budget.
 
+Leakage at 100 C is several times its typical value, and at the top it
+is about a quarter of the idle window's power. Raising the threshold of
+slack cells on the routed top met the limit at SS in trials, but
+either left the eco revision's ECO stages over their count or broke
+the base's setup, so the layouts have no such step (run record
+signoff-2).
+
 9. Scan
 =======
 
@@ -872,10 +891,11 @@ with its own port pair. Chains 0 to 31 are slice *s*'s chains 0 to 3 at
 
 The chains are stitched by location after the first global
 placement. The kit's ``SDFHx1`` has only an inverted output, so data
-inverts along a chain, and the scan shift simulation accounts for it. A lockup latch is placed
-wherever a chain passes between clock domains (``core_clk`` and
-``axi_clk`` at the top). No chain ends on a synchronizer's first stage.
-``scan_en`` is buffered as a tree.
+inverts along a chain, and the scan shift simulation accounts for it.
+The chains have no lockup latch. The top's chains mix ``core_clk`` and
+``axi_clk`` flops, and in the ``shift`` mode both clocks are
+``scan_clk`` through the open divider gate. No chain ends on a
+synchronizer's first stage. ``scan_en`` is buffered as a tree.
 
 10. Revisions and functional changes
 ====================================
@@ -941,10 +961,11 @@ with ECO A and 3,636 with both changes. Its cell count (15,438, 15,477
 and 15,387) moves more with the restructuring of the rest of the slice
 than with the changes, so the unit figures are the ones to use.
 
-On the layouts, the stages of run record eco-2 add or move 138 (ECO A)
-and 117 (ECO B) of the slice's 21,871 instances, against a limit of
-437, and 59 and 15 of the top's 55,896, against 1,118. The top's stages
-copy no logic, since its RTL is the same in both revisions; they
+On the layouts, the stages of run record signoff-2 add or move 192
+(ECO A) and 113 (ECO B) of the slice's 22,020 instances, and 199 and
+83 of the top's 62,107. The sign-off configurations hold them to 437
+and 1,118, 2% of release 1.0's first bases and below 2% of these. The
+top's stages copy no logic, since its RTL is the same in both revisions; they
 repair the paths that the slice's new views change. ECO A reads
 ``pipe_id``, ``slice_id`` and ``spare_in[0]``, which no cell of the base
 slice reads, so its stage puts a buffer beside each of those pins, as
@@ -1102,7 +1123,9 @@ one response for each accepted dequeue, one release for each accepted
 multicast and never before its last copy's response, the enqueue events
 against the appends, the registers, and the latencies without
 contention. The AXI master finds ``axi_clk`` edges by following
-``axi_phase``. The runs are given in the next table.
+``axi_phase``, except in the ``test_mode`` runs, where it takes every
+``core_clk`` edge as an ``axi_clk`` edge. The runs are given in the
+next table.
 
 =========================  ====================================================================
 Run                        Aim
@@ -1120,7 +1143,16 @@ Run                        Aim
 ``+test=registers``        register map, byte strobes, unmapped and reserved addresses, head
                            writes with ``test_mode`` high for two cycles
 ``+test=random``           random mix, one run for each seed
+``+test=test_mode_*``      ``test_mode`` high and ``scan_en`` low from power-up: four
+                           dequeues to one slice in one cycle (``_dequeue``), unicast bursts
+                           to one or two queues of a slice (``_unicast``), register accesses
+                           from the ``ID`` read on (``_axi``), and groups programmed and
+                           walked (``_groups``)
 =========================  ====================================================================
+
+The sign-off command runs the first twelve, the most that it takes.
+The ``test_mode`` runs are in the testbench's own run list, which
+``tb/run.sh`` and the four-state check run.
 
 The workload run measures the figures in the next table, with the load
 and idle windows that the power analysis uses.
@@ -1188,8 +1220,8 @@ No.  Decision                                             Reason
                                                           them.
 4    the AXI endpoint is reset by ``axi_rst_n`` only,     A core reset that also reset the endpoint would discard
      the divider keeps running in a core reset, no new    an accepted access and leave the AXI master waiting.
-     access is accepted, and an accepted access
-     completes with SLVERR
+     access is accepted, and one still open when the
+     reset reaches the core completes with SLVERR
 5    before a replica or head memory access the top       A walk queued before a rewrite would otherwise read the
      stops broadcasts until the slice's walk FIFO and     new records and send copies to another group's ports.
      walker are empty (replica) or no lookup is in
@@ -1224,7 +1256,8 @@ dequeue loop and tail reuse at one cycle       state in flops, forwarding ahead 
 5 and 7 cycle latencies                        stage tables of sections 2.3 and 2.4, measured by the workload
                                                run
 gating near the root                           one gate a slice, balanced against the ungated input stage
-macro timing rests on typical-only views       10% derate, figures marked as estimates
+macro timing rests on typical-only views       the kit's corner scaling as derates (section 3), figures marked
+                                               as estimates
 hold at the macro pins                         about 50 ps an input at every corner, with room for buffers in
                                                front of the pins
 ``scan_en`` at the top                         open. In top-2 it misses by 18 ps from the north port to the
@@ -1232,8 +1265,12 @@ hold at the macro pins                         about 50 ps an input at every cor
                                                361 ps share. It needs a tree that reaches the lower row
                                                over the channels, or a smaller slice share.
 a slice receives a unicast in every cycle      its walker appends no replica and its walk credits run out, so
-                                               broadcasts stop for every slice until the unicasts pause, at
-                                               the latest when the slice raises its node-low flag
+                                               broadcasts and replica accesses stop for every slice until the
+                                               unicasts to that slice pause. Admission pauses them when the
+                                               node-low flag rises, which happens only while egress drains
+                                               the slice more slowly than it fills. At the line rate of its
+                                               four ports a slice receives about one unicast every second
+                                               cycle.
 ``NODES`` above 1,024                          not possible with these macros, so ``NODES`` stays at 1,024
 ECO A skip report                              settled before netlist freeze. Twelve spare outputs carry the
                                                tag and a report toggle, a grant toggle returns on
@@ -1247,8 +1284,8 @@ ECO A skip report                              settled before netlist freeze. Tw
 A faster part of the same chip takes a 900 MHz grade of the block: the
 same RTL of both revisions, floorplan, macros, pins and pin order,
 outline, power grid and clock structure, closed at ``core_clk`` 1.111
-ns. Release 1.0 at 850 MHz stays as released. Every target other than
-those of this section is that of 850 MHz.
+ns. Every target other than those of this section is that of
+850 MHz.
 
 14.1 Clocks and constraints
 ---------------------------
@@ -1317,16 +1354,18 @@ own (``budget_slice_eco`` in ``grade.tcl``), 737 ps to the top at
   constraints (``constraints/mqm_slice.eco.sdc``), which the grade's
   eco sign-off reads after the functional constraints and the grade's
   ECO stages after the base's. In the base, where ``slice_id`` is
-  unread, the exception would match no path. Release 1.0 budgets it as
-  a port in both revisions and is kept as released.
+  unread, the exception would match no path. The eco revision at
+  850 MHz takes the same exception.
 
 14.3 Closure at 1.111 ns
 ------------------------
 
-The RTL is frozen. No grade patch was needed, so the ECO patches apply
-as at 850 MHz. The grade's synthesis reads the grade's constraints.
-The changes of the flow at the grade, each judged as record g900-2
-gives, are:
+No grade patch was needed, so the ECO patches apply as at 850 MHz.
+The grade's synthesis reads the grade's constraints. The changes of the
+flow that the grade brought, each judged as records g900-2 and g900-4
+give, are listed below. With the memories' corner derates (section 3)
+the 850 MHz build met the same paths, so every change now holds at
+both grades (record signoff-2).
 
 - Hold repair after the tree and after global routing in the slice
   ends at the margin, as at the top. Padding endpoints that met it,
@@ -1360,7 +1399,7 @@ gives, are:
   left -23.1 ps there (review finding G2).
 - Each level's signal pins are placed at release 1.0's places and on
   its layers before the pin placer runs, which then leaves them alone
-  (``flow/LEVEL/pins_1_0.tcl``, generated from the 850 MHz build). Left
+  (``flow/LEVEL/pins_1_0.tcl``, generated from release 1.0's build). Left
   to the pin placer on the grade's own placement, 308 of the slice's
   326 pins and 815 of the top's 873 had moved (record g900-4), and the
   grade would not have dropped into release 1.0's chip floorplan.

@@ -9,18 +9,18 @@ mqm_slice,bench_load_from_ns,2090.93
 mqm_slice,bench_load_to_ns,3266.93
 mqm_slice,bench_out_per_cycle,3.99
 mqm_slice,bench_uc_dequeueable_cycles,5
-mqm_slice,cell_area_um2,2908.68
+mqm_slice,cell_area_um2,2886.99
 mqm_slice,core_area_um2,16593.6
 mqm_slice,die_area_um2,17179.8
 mqm_slice,excepted_endpoints,0
 mqm_slice,exceptions,4
-mqm_slice,hold_slack_ns,0.004851
+mqm_slice,hold_slack_ns,0.009398
 mqm_slice,period_ns,1.176
-mqm_slice,power_mw,69.7547
-mqm_slice,setup_slack_ns,0.046884
-mqm_slice,synth_cells,15427
+mqm_slice,power_mw,69.6487
+mqm_slice,setup_slack_ns,0.044593
+mqm_slice,synth_cells,15465
 mqm_slice,timed_endpoints,16684
-mqm_slice,wire_length_um,166403
+mqm_slice,wire_length_um,167201
 mqm_slice_900,bench_appends_per_cycle,8
 mqm_slice_900,bench_cycles,5954
 mqm_slice_900,bench_deq_answer_cycles,7
@@ -75,18 +75,18 @@ mqm_slice_eco,bench_load_from_ns,2090.93
 mqm_slice_eco,bench_load_to_ns,3266.93
 mqm_slice_eco,bench_out_per_cycle,3.99
 mqm_slice_eco,bench_uc_dequeueable_cycles,5
-mqm_slice_eco,cell_area_um2,2929.02
+mqm_slice_eco,cell_area_um2,2910.11
 mqm_slice_eco,core_area_um2,16593.6
 mqm_slice_eco,die_area_um2,17179.8
-mqm_slice_eco,excepted_endpoints,0
-mqm_slice_eco,exceptions,4
-mqm_slice_eco,hold_slack_ns,0.010692
+mqm_slice_eco,excepted_endpoints,1
+mqm_slice_eco,exceptions,5
+mqm_slice_eco,hold_slack_ns,0.009186
 mqm_slice_eco,period_ns,1.176
-mqm_slice_eco,power_mw,69.9052
-mqm_slice_eco,setup_slack_ns,0.047471
-mqm_slice_eco,synth_cells,15376
+mqm_slice_eco,power_mw,69.7958
+mqm_slice_eco,setup_slack_ns,0.045279
+mqm_slice_eco,synth_cells,15117
 mqm_slice_eco,timed_endpoints,16790
-mqm_slice_eco,wire_length_um,175207
+mqm_slice_eco,wire_length_um,175841
 mqm_top,bench_appends_per_cycle,8
 mqm_top,bench_cycles,5954
 mqm_top,bench_deq_answer_cycles,7
@@ -97,19 +97,19 @@ mqm_top,bench_load_from_ns,2090.93
 mqm_top,bench_load_to_ns,3266.93
 mqm_top,bench_out_per_cycle,3.99
 mqm_top,bench_uc_dequeueable_cycles,5
-mqm_top,cell_area_um2,8116.04
+mqm_top,cell_area_um2,8620.57
 mqm_top,core_area_um2,96966.2
 mqm_top,die_area_um2,183301
 mqm_top,excepted_endpoints,8
 mqm_top,exceptions,8
-mqm_top,hold_slack_ns,0.008869
+mqm_top,hold_slack_ns,0.007974
 mqm_top,max_delays_ns,1.176
 mqm_top,period_ns,1.176
-mqm_top,power_mw,576.224
-mqm_top,setup_slack_ns,0.104536
-mqm_top,synth_cells,39193
-mqm_top,timed_endpoints,41570
-mqm_top,wire_length_um,775202
+mqm_top,power_mw,575.145
+mqm_top,setup_slack_ns,0.109214
+mqm_top,synth_cells,44739
+mqm_top,timed_endpoints,41568
+mqm_top,wire_length_um,790561
 mqm_top_900,bench_appends_per_cycle,8
 mqm_top_900,bench_cycles,5954
 mqm_top_900,bench_deq_answer_cycles,7
@@ -166,16 +166,16 @@ mqm_top_eco,bench_load_from_ns,2090.93
 mqm_top_eco,bench_load_to_ns,3266.93
 mqm_top_eco,bench_out_per_cycle,3.99
 mqm_top_eco,bench_uc_dequeueable_cycles,5
-mqm_top_eco,cell_area_um2,8123.49
+mqm_top_eco,cell_area_um2,8643.67
 mqm_top_eco,core_area_um2,96966.2
 mqm_top_eco,die_area_um2,183301
 mqm_top_eco,excepted_endpoints,8
 mqm_top_eco,exceptions,8
-mqm_top_eco,hold_slack_ns,0.00857
+mqm_top_eco,hold_slack_ns,0.007718
 mqm_top_eco,max_delays_ns,1.176
 mqm_top_eco,period_ns,1.176
-mqm_top_eco,power_mw,577.483
-mqm_top_eco,setup_slack_ns,0.066748
-mqm_top_eco,synth_cells,39193
-mqm_top_eco,timed_endpoints,41618
-mqm_top_eco,wire_length_um,775761
+mqm_top_eco,power_mw,576.355
+mqm_top_eco,setup_slack_ns,0.062489
+mqm_top_eco,synth_cells,44739
+mqm_top_eco,timed_endpoints,41616
+mqm_top_eco,wire_length_um,791909
