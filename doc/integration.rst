@@ -10,10 +10,9 @@ spine. It routes on M1 to M7 and leaves the layers above to the chip.
 Every output is driven from a register, and the behaviour at the ports
 is given in the interface specification.
 
-Layout figures are those of top-39 on slice-14, the layouts of
-``b815163`` made again after the test-mode mend and the memories'
-corner derates (run record signoff-2). Figures taken from other runs
-name them.
+Layout figures are those of top-39 on slice-14, layouts made after
+the test-mode mend and the memories' corner derates (run record
+signoff-2). Figures taken from other runs name them.
 
 1. Instantiation
 ================
@@ -262,11 +261,11 @@ clock carries 35 ps of setup and 8 ps of hold uncertainty, with derates
 of 0.95 early and 1.05 late, and 0.66 early and 1.60 late on the
 memories (specification, section 3).
 
-At sign-off the top met setup with +63.8 ps at the slow corner and
-hold with +7.7 ps at the fast corner, in both modes (top-39). Flat
-across both levels, setup has +44.6 ps and hold +7.7 ps in the ``func``
-mode and +11.7 ps in the ``shift`` mode (checks-5). The flow's own
-timing of top-39 read +49.7 ps setup and +10.1 ps hold.
+At sign-off the top met setup with +109.2 ps at the slow corner and
+hold with +8.0 ps at the fast corner, in both modes (top-41). Flat
+across both levels, setup has +44.6 ps and hold +8.0 ps in the ``func``
+mode and +12.4 ps in the ``shift`` mode (checks-6). The flow's own
+timing of top-41 read +88.1 ps setup and +10.1 ps hold.
 
 8. Hand-off views
 =================

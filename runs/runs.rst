@@ -22,7 +22,12 @@ are byte for byte those of slice-11; slice-13 and top-38 are those of
 ``make signoff`` from a clean checkout of c80cf4a, byte for byte
 slice-12 and top-37. The ECO rows (``eco2``) are the stages of
 ``make eco`` on that base; their overflow is not read, since the
-stages route incrementally.
+stages route incrementally. The commits named for runs r10-s1 to
+eco4-tb, and in records testmode-1, signoff-2 and checks-5, are trees
+of a working branch that the history does not keep; their changes are
+in ``400ca72`` to ``f06da00``. slice-16 to eco5-tb are the layouts of
+``make signoff`` from a clean checkout of ``f06da00``, byte for byte
+slice-15 to eco4-tb (record checks-6).
 
 =========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 Run        Level      Stage       WNS ps  TNS ps  Hold    Overflow  DRC  Area um2  Cells   Commit (RTL, flow)
@@ -134,6 +139,12 @@ eco4-sb    mqm_slice  ECO B        +33.5     0.0   +10.2        --  0       2,99
 top-40     mqm_top    routed       +88.1     0.0   +10.1         1  0       8,675  61,015  f0eb5ef
 eco4-ta    mqm_top    ECO A        +51.9     0.0   +10.1        --  0       8,693  61,200  f0eb5ef
 eco4-tb    mqm_top    ECO B        +51.6     0.0   +10.2        --  0       8,698  61,256  f0eb5ef
+slice-16   mqm_slice  routed       +31.2     0.0   +10.3        98  0       2,969  22,011  f06da00
+eco5-sa    mqm_slice  ECO A        +35.2     0.0   +10.2        --  0       2,981  22,117  f06da00
+eco5-sb    mqm_slice  ECO B        +33.5     0.0   +10.2        --  0       2,992  22,196  f06da00
+top-41     mqm_top    routed       +88.1     0.0   +10.1         1  0       8,675  61,015  f06da00
+eco5-ta    mqm_top    ECO A        +51.9     0.0   +10.1        --  0       8,693  61,200  f06da00
+eco5-tb    mqm_top    ECO B        +51.6     0.0   +10.2        --  0       8,698  61,256  f06da00
 =========  =========  ==========  ======  ======  ======  ========  ===  ========  ======  ==================
 
 Rows ``r10`` are trials of 850 MHz on the memories' corner derates
@@ -245,3 +256,7 @@ The records are these:
   the ECO stages on the new base, and the sign-off of both revisions.
 - ``checks-5-project.rst``: the project's checks on both revisions of
   ``b815163``, idle power at SS, and the eco revision's four-state miss.
+- ``checks-6-signoff.rst``: ``make signoff`` of ``f06da00`` from a
+  clean checkout, SIGNOFF PASS of all four configurations, the
+  project's checks on both revisions, and what holds the top's idle
+  power.
