@@ -95,7 +95,7 @@ set_output_delay {*}$core -max $budget_slice_eco $misc_out
 set_output_delay {*}$core -min 0   $misc_out
 
 # slice_id, which only the eco revision reads, takes an exception in
-# that revision's constraints at 900 MHz (mqm_slice.eco.sdc).
+# that revision's constraints at both grades (mqm_slice.eco.sdc).
 
 # The synchronous reset reaches every register of the slice. The top
 # drives it from a register beside the pin, so the slice takes most of

@@ -10,9 +10,9 @@ spine. It routes on M1 to M7 and leaves the layers above to the chip.
 Every output is driven from a register, and the behaviour at the ports
 is given in the interface specification.
 
-Layout figures are those of top-39 on slice-14, layouts made after
-the test-mode mend and the memories' corner derates (run record
-signoff-2). Figures taken from other runs name them.
+Layout figures are those of the handed-over layouts, top-41 on
+slice-16, made by ``make signoff`` of ``f06da00`` (run record
+checks-6). Figures taken from other runs name them.
 
 1. Instantiation
 ================
@@ -48,7 +48,9 @@ leaves on the east edge, both within the height of the spine. The AXI
 and test ports are on the north edge over the two middle columns of
 slices, and the release port is on the south edge under the middle
 channel. The pin counts in the next table are read from the routed
-layout of top-37. The pin placer spreads each west and east bus over
+layout of top-37. Every pin is fixed at release 1.0's place, and the
+project's pin check finds all 871 signal pins there on top-41
+(checks-6). The pin placer spreads each west and east bus over
 M4 and M6, and the abstract gives the layer of every pin.
 
 =====  =====  ====  =========================================  ======================  ==========
@@ -128,11 +130,11 @@ across both levels at the slow corner with the 5% late derate.
 =========================================  ============================  ========
 Figure                                     Measured (run)                Limit
 =========================================  ============================  ========
-latest register, ``core_clk``              530.0 ps (top-37)             595 ps
+latest register, ``core_clk``              534.7 ps (checks-6)           595 ps
 mean of the top's registers                505.5 ps (top-37)
 mean of the slices' registers              505.4 ps (top-37)
-latest register, ``axi_clk``               512.2 ps (top-37)             714 ps
-skew across both levels, ``core_clk``      41.1 ps (top-37)              100 ps
+latest register, ``axi_clk``               499.4 ps (checks-6)           714 ps
+skew across both levels, ``core_clk``      42.0 ps (checks-6)            100 ps
 =========================================  ============================  ========
 
 Each slice's clock pin has one delay buffer ahead of it, chosen on the
@@ -217,18 +219,18 @@ given in the next table.
 ==============  =====  ==========================  ================================
 Level           Share  At 0.63 V                   Measured (run)
 ==============  =====  ==========================  ================================
-``mqm_slice``   1.5%   9.45 mV                     0.78% VDD, 0.74% VSS (slice-14)
-``mqm_top``     1.5%   9.45 mV                     0.80% VDD, 0.83% VSS (top-39)
+``mqm_slice``   1.5%   9.45 mV                     0.78% VDD, 0.74% VSS (slice-16)
+``mqm_top``     1.5%   9.45 mV                     0.80% VDD, 0.83% VSS (top-41)
 Both levels     3%     18.9 mV                     1.58% on VDD, the sum of
-                                                   top-39 and slice-14
+                                                   top-41 and slice-16
 ==============  =====  ==========================  ================================
 
 The top's drop is set by the slices' current on the M7 straps, which
 the 5.4 um pitch brought from 1.59% to 0.85% (run record top-6,
-section 4). The workload power at sign-off was 576.0 mW (top-39), of
-which the eight slices take about 557 mW (69.65 mW each in slice-14). Each memory is counted at
-2 mW above its Liberty power, and these figures are estimates because
-the memories have a typical view only.
+section 4). The workload power at sign-off is 575.1 mW (top-41), of
+which the eight slices take about 557 mW (69.65 mW each in slice-16).
+Each memory is counted at 2 mW above its Liberty power, and these
+figures are estimates because the memories have a typical view only.
 
 7. Timing budgets
 =================

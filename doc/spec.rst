@@ -875,12 +875,10 @@ their valid bits. Every gate is ``mqm_clock_gate``, whose test pin is
 A gate near the root lengthens the tree. The slice's root gate is
 balanced against its ungated input stage within the 290 ps budget.
 
-Leakage at 100 C is several times its typical value, and at the top it
-is about a quarter of the idle window's power. Raising the threshold of
-slack cells on the routed top met the limit at SS in trials, but
-either left the eco revision's ECO stages over their count or broke
-the base's setup, so the layouts have no such step (run record
-signoff-2).
+At SS the top's idle power exceeds the limit (README, section 1). The
+root clock tree, which runs in every cycle, takes about half of the
+idle window and leakage, several times its typical value at 100 C,
+about a quarter (run record checks-6).
 
 9. Scan
 =======
@@ -961,10 +959,11 @@ with ECO A and 3,636 with both changes. Its cell count (15,438, 15,477
 and 15,387) moves more with the restructuring of the rest of the slice
 than with the changes, so the unit figures are the ones to use.
 
-On the layouts, the stages of run record signoff-2 add or move 192
-(ECO A) and 113 (ECO B) of the slice's 22,020 instances, and 199 and
-83 of the top's 62,107. The sign-off configurations hold them to 437
-and 1,118, 2% of release 1.0's first bases and below 2% of these. The
+On the handed-over layouts the ECO stages add or move 195 (ECO A) and
+113 (ECO B) of the slice's instances and 205 and 56 of the top's,
+within the project's limits of 2% of each base, 440 and 1,220 (README,
+section 1). The sign-off configurations hold the added and the moved
+instances to 437 each at the slice and 1,100 each at the top. The
 top's stages copy no logic, since its RTL is the same in both revisions; they
 repair the paths that the slice's new views change. ECO A reads
 ``pipe_id``, ``slice_id`` and ``spare_in[0]``, which no cell of the base
